@@ -1,0 +1,175 @@
+.. ==========================================================================
+.. design_review.rst : design review findings and their coverage
+.. ==========================================================================
+
+==========================
+Melodica-LSQ design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work. Each
+finding was shown with a concrete failing case, and the plan was then fixed.
+DR-15 to DR-18 come from a second review of the fixed plan. The fixes are in
+the interface specification and the design specification, cited below by
+section title.
+
+The findings are given in the following table.
+
+.. list-table:: Design review findings
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With the register clock divided inside the block, its phase depended
+       on when the divider left reset. A master on a chip-divided clock of
+       the other phase got 12.66 ns for a 12.7 ns budget, which sign-off
+       could not see.
+     - high
+     - ``reg_clk`` is an input divided outside from the source of ``clk``,
+       and the AXI4-Lite ports are timed against it (interface, "Clocks").
+     - ``sign-off: timing``, ``bench: axil``
+   * - DR-02
+     - With an internal divider under both resets, a core reset alone
+       stopped the register domain, or its release gave a runt ``reg_clk``
+       edge to the synchronizer.
+     - high
+     - No divider. Each clock runs whatever the other domain's reset does
+       (interface, "Resets").
+     - ``bench: reset_core``, ``bench: reset_reg``
+   * - DR-03
+     - A flush killed only loads. A store in S1 or D0 to D2 then wrote into
+       an SQ entry just given to a new store, and a younger load forwarded
+       wrong-path data with no violation.
+     - high
+     - A flush also kills younger stores in S0 to S3 and D0 to D2, and
+       allocation clears every status bit (interface, "Dispatch", "Flush").
+     - ``model: pipeline``, ``bench: flush``
+   * - DR-04
+     - A replay status in L2 and the completion of the load three cycles
+       ahead drove ``cmpN_`` in the same cycle, and ``cmpN_ready`` low had
+       no stall, so completions were lost.
+     - high
+     - One completion per load, in L5, through an eight-entry buffer that
+       ``ldN_ready`` follows (interface, "Load issue and completion").
+     - ``bench: backpressure``, ``bench: random``
+   * - DR-05
+     - The core could commit a store and retire a younger load one cycle
+       after ``sta_``, before S3 reported the violation. A commit one cycle
+       after ``std_`` let the drain read a row on the edge of its write.
+     - high
+     - A commit is taken only after the store's check has finished and its
+       write has landed, and rows are read only with data valid set
+       (interface, "Commit and flush").
+     - ``bench: order``, ``model: pipeline``
+   * - DR-06
+     - Turned macros could not join the met5 straps and their pins lay
+       against their layers' directions. Three unturned macros do not fit
+       an arm.
+     - high
+     - Macros unturned, a south row in R0 and two bank B macros in MX along
+       the north edge of the northwest arm (specification, "Macro
+       placement").
+     - ``flow: floorplan check``, ``flow: placement``
+   * - DR-07
+     - An asynchronous reset of one domain changed registers read by the
+       other, still running domain at any time, which no timing check sees.
+     - medium
+     - Crossing registers change only on their sender's edge, take a
+       synchronous reset and are ignored while the sender is in reset
+       (interface, "Resets").
+     - ``bench: reset_core``, ``bench: reset_reg``, ``bench: reset_both``
+   * - DR-08
+     - One forwarding port served both pipes and pipe 0 always won. Loads
+       fell to 2 - p\ :sup:`2` a cycle at forwarding share p, and an older
+       load on pipe 1 could starve.
+     - medium
+     - One read serves both pipes on the same entry, otherwise the older
+       load wins (interface, "Forwarding read port"). The workload's share
+       is stated (specification, "Throughput and queue depth").
+     - ``bench: workload``, ``bench: forward``
+   * - DR-09
+     - A store left the SQ when the cache took its drain. A load a cycle
+       later took the old bytes from a cache read made before the write
+       landed.
+     - medium
+     - The entry stays searchable by loads in L1 up to two cycles after the
+       drain handshake (interface, "Drain").
+     - ``model: messages``, ``model: pipeline``, ``bench: forward``
+   * - DR-10
+     - ``viol_`` had no room for a second violation while the first waited
+       for ready.
+     - medium
+     - One violation is held, an older one replaces it and a younger one is
+       dropped (interface, "Ordering violation").
+     - ``bench: order``, ``bench: backpressure``
+   * - DR-11
+     - A cell setting of 70,000 let the size check pass 105,000 cells, three
+       times the plan, because the check allows 1.5 times the setting.
+     - medium
+     - The setting is 46,700, so the ceiling is twice the planned 35,000
+       (specification, "Units").
+     - ``sign-off: size``
+   * - DR-12
+     - The search cluster held the SQ, LQ, both searches and the order
+       check at 66% in 600 x 600 um, and the loop budget used optimistic
+       delays.
+     - medium
+     - Only the SQ and the searches form the tight region of about
+       430 x 430 um, and the budget uses library delays (specification,
+       "Macro placement", "Search loop").
+     - ``flow: placement``, ``sign-off: timing``
+   * - DR-13
+     - A load that took all its overlapping bytes from store B was flushed
+       when the address of the older store A arrived, though it had not
+       read too early.
+     - low
+     - Each LQ entry keeps the SQ index and bytes it forwarded from, and the
+       check skips such a load (interface, "Ordering check").
+     - ``bench: order``, ``model: pipeline``
+   * - DR-14
+     - A scan chain could cross between the two clock trees in shift, and
+       the approved list has no lockup latch.
+     - low
+     - A chain crosses at most once, and hold repair covers that step
+       (specification, "Test").
+     - ``scan shift simulation``, ``sign-off: timing``
+   * - DR-15
+     - A load that missed, or whose response came late, merged whatever the
+       response register held, and a later untagged response was taken for
+       the next load on that pipe.
+     - high
+     - The cache answers every load exactly in L3 with a hit flag. A miss
+       or a missing response gives REPLAY_MISS unless the load is fully
+       forwarded (interface, "Load issue and completion").
+     - ``bench: random``, ``model: messages``
+   * - DR-16
+     - A store and a younger load that read early were offered on ``cmt_``
+       together. The check had reported, so the beat was taken and the load
+       retired with stale data before the core saw the violation.
+     - high
+     - ``cmt_ready`` stays low from a violation until the flush that
+       removes the load (interface, "Commit and flush").
+     - ``bench: order``, ``model: pipeline``
+   * - DR-17
+     - With bare indices a flush from the oldest load of a full LQ freed
+       nothing and dispatch stalled for good. An SQ head equal to the load's
+       tail meant either all stores older or none.
+     - high
+     - Every SQ and LQ index carries a wrap bit, and flush and age use it
+       (interface, "Conventions", "Age", "Commit and flush").
+     - ``bench: flush``, ``bench: forward``, ``model: pipeline``
+   * - DR-18
+     - A flush left buffered completions, a held violation and S2 or S3
+       results of removed loads. They were then delivered with the index of
+       a new load in the same entry.
+     - high
+     - A flush removes all of them, and may withdraw an offered ``cmpN_``
+       or ``viol_`` from the next cycle on (interface, "Flush").
+     - ``bench: flush``, ``bench: backpressure``, ``model: pipeline``
