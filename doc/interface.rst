@@ -74,14 +74,18 @@ synchronizer. In scan shift both pins carry the 25 MHz shift clock.
 ----------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each
-is active low, asserted asynchronously and released through a two-stage
-synchronizer on its own clock. In test mode (``test_mode`` = 1) the
+is active low and is sampled by a two-stage synchronizer on its own clock, so
+both its assertion and its release take effect on that clock's edges. A
+domain is in reset from the second rising edge of its clock at which its pin
+is seen low until the second rising edge at which it is seen high. Because
+assertion is synchronous too, a register that feeds the other domain never
+changes between clock edges. In test mode (``test_mode`` = 1) the
 synchronizers are bypassed.
 
 The minimum reset lengths are given in the following table. The length
-covers the synchronizer, the deepest pipeline (load pipe L0 to L5 and the
-drain's six stages) and the registered copy of each domain's reset that the
-other domain keeps.
+covers the synchronizer, the deepest pipeline (the load pipe's six stages L0
+to L5) and the registered copy of each domain's reset that the other domain
+keeps.
 
 .. table:: Reset lengths
 
@@ -108,7 +112,9 @@ values.
 A reset of the register domain alone returns every register to its reset
 value, cancels a pending injection and ends any AXI4-Lite transfer in
 progress (a master must start again after the reset). The core domain keeps
-running and carries no error injection during that reset.
+running and carries no error injection during that reset. The ECC counts and
+LAST_ERROR are core-domain state, so a register-domain reset does not clear
+them, and errors found during it are counted.
 
 A register that crosses between the domains changes only on its sender's
 clock edge and has a synchronous reset from its sender's synchronized reset.
@@ -237,8 +243,13 @@ status 1 and 2, ``cmpN_sq_index`` names the store that the load waits for (for
 status 2 the youngest of the stores found). The load can be issued again once
 that store has its data (status 1) or has drained and left the queue (status
 2). Bytes of ``cmpN_data`` outside the load's mask are zero, as is the whole
-of ``cmpN_data`` for status 1 to 4. For status 5 the data holds the
-uncorrected bytes.
+of ``cmpN_data`` for status 1 to 4.
+
+Any uncorrectable error in either half of the forwarded doubleword gives
+DATA_ERROR to a load that forwards or merges, even if it takes no byte from
+that half. The data then holds the uncorrected store bytes and, for a merge,
+the cache bytes. A merged load whose cache response misses completes with
+REPLAY_MISS, whatever the check of the forwarded word found.
 
 The cache is read by the core for the same load in the same L0 cycle. It
 answers once per load, exactly three cycles after the ``ldN_`` handshake (in
@@ -266,8 +277,9 @@ accepts a load every cycle.
 
 The core answers a violation with a flush at ``viol_lq_index`` and
 ``viol_sq_tail``, which removes the load and everything younger. One
-violation is held. A later check that finds an older load replaces it, and
-one that finds a younger load is dropped.
+violation is held, and it stays held after its handshake until a flush
+removes its load. A later check that finds an older load replaces it and is
+offered again, and one that finds the same or a younger load is dropped.
 
 3.5 Commit and flush
 --------------------
@@ -289,7 +301,9 @@ one that finds a younger load is dropped.
 
 A commit beat retires the oldest ``cmt_loads`` loads (their entries are freed)
 and, with ``cmt_store``, commits the oldest uncommitted store, which then
-drains. The core retires a load only after its DATA or DATA_ERROR completion.
+drains. The core retires a load only after its DATA or DATA_ERROR completion,
+and a beat retires in program order, so every load and store it retires is
+older than every entry that stays.
 
 ``cmt_ready`` is registered. It is high when the core domain is out of reset,
 no violation is held or offered, and either no dispatched store is
@@ -303,6 +317,56 @@ A flush removes every LQ entry from ``flush_lq_index`` to the LQ tail and
 every SQ entry from ``flush_sq_index`` to the SQ tail, and sets each tail to
 the given index. An index equal to its tail removes nothing. The core never
 flushes a committed store.
+
+3.6 Clocks, resets and test
+---------------------------
+
+.. table:: Clock, reset and test ports
+
+   ==================  ====  =====  ==================================================
+   Port                Dir   Width  Meaning
+   ==================  ====  =====  ==================================================
+   ``clk``             in    1      core clock
+   ``reg_clk``         in    1      register clock, ``clk`` divided by two outside
+   ``rst_n``           in    1      core-domain reset, active low
+   ``reg_rst_n``       in    1      register-domain reset, active low
+   ``test_mode``       in    1      1 in scan shift, bypasses the reset synchronizers
+   ``scan_enable``     in    1      1 in scan shift, opens every clock gate
+   ``scan_in_N``       in    1      scan chain N input, N = 0 to 7
+   ``scan_out_N``      out   1      scan chain N output, low in functional mode
+   ==================  ====  =====  ==================================================
+
+3.7 AXI4-Lite and interrupt
+---------------------------
+
+The register slave is an AXI4-Lite slave on ``reg_clk`` without the protection
+signals. Its ports are given in the following table, and the registers in
+section 6.2.
+
+.. table:: AXI4-Lite ports
+
+   ==================  ====  =====  ==================================================
+   Port                Dir   Width  Meaning
+   ==================  ====  =====  ==================================================
+   ``axil_awvalid``    in    1      write address valid
+   ``axil_awready``    out   1      write address ready
+   ``axil_awaddr``     in    8      write byte address
+   ``axil_wvalid``     in    1      write data valid
+   ``axil_wready``     out   1      write data ready
+   ``axil_wdata``      in    32     write data
+   ``axil_wstrb``      in    4      write byte strobes
+   ``axil_bvalid``     out   1      write response valid
+   ``axil_bready``     in    1      write response ready
+   ``axil_bresp``      out   2      OKAY (0) or SLVERR (2)
+   ``axil_arvalid``    in    1      read address valid
+   ``axil_arready``    out   1      read address ready
+   ``axil_araddr``     in    8      read byte address
+   ``axil_rvalid``     out   1      read data valid
+   ``axil_rready``     in    1      read data ready
+   ``axil_rdata``      out   32     read data
+   ``axil_rresp``      out   2      OKAY (0) or SLVERR (2)
+   ``reg_irq``         out   1      ECC interrupt, level, on ``reg_clk``
+   ==================  ====  =====  ==================================================
 
 4. Pipelines
 ============
@@ -536,7 +600,10 @@ after the request has reached the core domain flips the INJECT_LOW and
 INJECT_HIGH bits of the encoded word in both banks, so both the drain and the
 forwarding port see the same error. The bit then clears. Flipping one bit of a
 half gives a corrected error on each read of that store, and two bits give an
-uncorrectable one.
+uncorrectable one. Writing INJECT while an injection is pending, or writing 0
+to it, has no effect.
 
-The counts are held in the core domain. An event reaches CE_COUNT and
+When a drain read and a forwarding read both find an error in one cycle, both
+are counted, and LAST_ERROR keeps the uncorrectable one, or the drain's if
+both are of one kind. The counts are held in the core domain. An event reaches CE_COUNT and
 UE_COUNT within two ``reg_clk`` cycles of the read that found it.
