@@ -1,0 +1,137 @@
+# ==============================================================================
+# Makefile : build targets of Melodica-LSQ
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+PYTHON    ?= python3
+OPENROAD  ?= openroad
+THREADS   ?= 8
+
+export FLOW_HOME PDK_ROOT
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PLATFORM_BUILD := build/platform
+FLOW_BUILD     ?= build/flow
+ORFS_WORK      := $(FLOW_BUILD)/orfs
+ORFS_RESULTS   := $(ORFS_WORK)/results/sky130hd/lsq/base
+RTL_FILELIST   ?= rtl/files.f
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
+       RTL_FILELIST=$(abspath $(RTL_FILELIST)) NUM_CORES=$(THREADS)
+
+STAGE = FLOW_BUILD=$(abspath $(FLOW_BUILD)) THREADS=$(THREADS) \
+        $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+.PHONY: all approved synth floorplan place ci-flow clean \
+        check-cells check-cells-catches check-floorplan check-floorplan-catches \
+        macros pins pdn tapcell scan global-place repair detail-place report
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Approved cells
+# ------------------------------------------------------------------------------
+
+APPROVED = $(PLATFORM_BUILD)/removed_cells.tsv
+
+approved: $(APPROVED) $(PLATFORM_BUILD)/sky130hd/config.mk
+
+$(APPROVED): scripts/approved_cells.py
+	$(PYTHON) scripts/approved_cells.py --out $(PLATFORM_BUILD)
+
+# ORFS reads a copy of its platform whose config.mk swaps in the approved views
+$(PLATFORM_BUILD)/sky130hd/config.mk: flow/platform.mk $(APPROVED)
+	mkdir -p $(@D)
+	for entry in $(FLOW_HOME)/platforms/sky130hd/*; do \
+	  [ "$$(basename $$entry)" = config.mk ] || ln -sfn $$entry $(@D)/; \
+	done
+	ln -sfn $(FLOW_HOME)/platforms/sky130hd/config.mk $(@D)/config.orfs.mk
+	cp flow/platform.mk $@
+
+check-cells: $(ORFS_RESULTS)/1_2_yosys.v $(APPROVED)
+	$(PYTHON) scripts/check_cells.py $<
+
+# The bad netlist holds one cell of each excluded kind
+check-cells-catches: $(APPROVED)
+	@if $(PYTHON) scripts/check_cells.py tests/cases/excluded_cells.v; then \
+	  echo "check-cells-catches: excluded cells were not caught"; exit 1; \
+	else \
+	  echo "check-cells-catches: excluded cells caught as expected"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(ORFS_RESULTS)/1_synth.odb
+
+$(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v: $(RTL_FILELIST) flow/config.mk \
+    constraints/lsq_func.sdc $(PLATFORM_BUILD)/sky130hd/config.mk
+	$(ORFS) synth
+
+# ------------------------------------------------------------------------------
+# Floorplan to detailed placement
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/2_1_floorplan.odb: flow/floorplan.tcl flow/common.tcl $(ORFS_RESULTS)/1_synth.odb
+$(FLOW_BUILD)/2_2_macros.odb:    flow/macros.tcl       $(FLOW_BUILD)/2_1_floorplan.odb
+$(FLOW_BUILD)/2_3_pins.odb:      flow/pins.tcl         $(FLOW_BUILD)/2_2_macros.odb
+$(FLOW_BUILD)/2_4_pdn.odb:       flow/pdn.tcl          $(FLOW_BUILD)/2_3_pins.odb
+$(FLOW_BUILD)/2_5_tapcell.odb:   flow/tapcell.tcl      $(FLOW_BUILD)/2_4_pdn.odb
+$(FLOW_BUILD)/2_6_scan.odb:      flow/scan.tcl         $(FLOW_BUILD)/2_5_tapcell.odb
+$(FLOW_BUILD)/3_1_global_place.odb: flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/2_6_scan.odb
+$(FLOW_BUILD)/3_2_repair.odb:    flow/repair.tcl       $(FLOW_BUILD)/3_1_global_place.odb
+$(FLOW_BUILD)/3_3_detail_place.odb: flow/detail_place.tcl $(FLOW_BUILD)/3_2_repair.odb
+
+$(FLOW_BUILD)/%.odb:
+	mkdir -p $(FLOW_BUILD)/logs
+	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) $(word 1,$^) 2>&1 | tee $(FLOW_BUILD)/logs/$*.log
+	test -f $@
+
+floorplan:    $(FLOW_BUILD)/2_1_floorplan.odb
+macros:       $(FLOW_BUILD)/2_2_macros.odb
+pins:         $(FLOW_BUILD)/2_3_pins.odb
+pdn:          $(FLOW_BUILD)/2_4_pdn.odb
+tapcell:      $(FLOW_BUILD)/2_5_tapcell.odb
+scan:         $(FLOW_BUILD)/2_6_scan.odb
+global-place: $(FLOW_BUILD)/3_1_global_place.odb
+repair:       $(FLOW_BUILD)/3_2_repair.odb
+detail-place: $(FLOW_BUILD)/3_3_detail_place.odb
+place:        detail-place report
+
+report: $(FLOW_BUILD)/3_3_detail_place.odb flow/report.tcl
+	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/report.log
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(FLOW_BUILD) --odb $<
+
+# A copy with one macro turned and one pin moved to the wrong side must fail
+check-floorplan-catches: $(FLOW_BUILD)/3_1_global_place.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(FLOW_BUILD) --odb $< --spoil $(FLOW_BUILD)/spoiled; \
+	  rc=$$?; if [ $$rc -eq 1 ]; then echo "check-floorplan-catches: spoiled copy failed as expected"; \
+	  else echo "check-floorplan-catches: spoiled copy was not caught (exit $$rc)"; exit 1; fi
+
+ci-flow: check-cells-catches synth check-cells global-place check-floorplan check-floorplan-catches
+
+# ------------------------------------------------------------------------------
+# Verification (bench, model)
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Sign-off (signoff)
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+
+clean:
+	rm -rf $(FLOW_BUILD) $(PLATFORM_BUILD)

@@ -1,0 +1,59 @@
+# ==============================================================================
+# common.tcl : paths, views and settings shared by the flow stages
+# ==============================================================================
+
+set lsq_root     [file normalize [file join [file dirname [info script]] ..]]
+set flow_build   [file normalize $::env(FLOW_BUILD)]
+set orfs_results [file normalize $::env(ORFS_RESULTS)]
+set approved_dir $lsq_root/build/platform
+set platform_dir $approved_dir/sky130hd
+
+set sram_master  sky130_sram_1kbyte_1rw1r_32x256_8
+set func_sdc     $lsq_root/constraints/lsq_func.sdc
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set signal_layers   met1-met4
+set clock_layers    met3-met4
+set pin_layer_west  met3
+set pin_layer_south met2
+set supply_pin_layer met5
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Placement and repair are judged at the slow corner only
+set slow_corner ss_100C_1v60
+
+proc load_stage {odb} {
+  global approved_dir platform_dir sram_master slow_corner func_sdc
+  global signal_layers clock_layers
+
+  define_corners $slow_corner
+  read_liberty -corner $slow_corner $approved_dir/sky130_fd_sc_hd__$slow_corner.lib
+  read_liberty -corner $slow_corner $approved_dir/${sram_master}_TT_1p8V_25C.lib
+  read_db $odb
+  read_sdc $func_sdc
+
+  source $platform_dir/setRC.tcl
+  if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+  }
+}
+
+proc save_stage {name} {
+  global flow_build
+  write_db $flow_build/$name.odb
+  puts "saved $flow_build/$name.odb"
+}
+
+proc notch_box {} {
+  # die bounding box less the L, in database units
+  set die [[ord::get_db_block] getDieArea]
+  set x_mid [expr {([$die xMin] + [$die xMax]) / 2}]
+  set y_mid [expr {([$die yMin] + [$die yMax]) / 2}]
+  return [list $x_mid $y_mid [$die xMax] [$die yMax]]
+}
