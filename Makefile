@@ -27,7 +27,7 @@ STAGE = FLOW_BUILD=$(abspath $(FLOW_BUILD)) THREADS=$(THREADS) \
         $(OPENROAD) -exit -no_init -threads $(THREADS)
 
 .PHONY: all approved synth floorplan place ci-flow clean \
-        check-cells check-cells-catches check-floorplan check-floorplan-catches \
+        check-cells check-cells-catches check-place check-floorplan check-floorplan-catches \
         macros pins pdn tapcell scan global-place repair detail-place report
 
 all: place
@@ -103,12 +103,21 @@ repair:       $(FLOW_BUILD)/3_2_repair.odb
 detail-place: $(FLOW_BUILD)/3_3_detail_place.odb
 place:        detail-place report
 
-report: $(FLOW_BUILD)/3_3_detail_place.odb flow/report.tcl
+report: $(FLOW_BUILD)/3_3_detail_place.odb flow/report.tcl $(APPROVED)
 	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/report.log
+	$(PYTHON) scripts/check_cells.py $(FLOW_BUILD)/3_3_detail_place.v
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+
+# Unconstrained endpoints, SDC names that match nothing, open supplies and
+# illegal placement fail the placed stage
+check-place: $(FLOW_BUILD)/3_1_global_place.odb flow/checks.tcl
+	CHECK_STAGE=3_1_global_place ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) \
+	  $(STAGE) flow/checks.tcl 2>&1 | tee $(FLOW_BUILD)/logs/checks.log
+	@if grep -E "WARNING STA-[0-9]+\].* not found" $(FLOW_BUILD)/logs/checks.log; then \
+	  echo "check-place: the SDC names objects that do not exist"; exit 1; fi
 
 check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(FLOW_BUILD) --odb $<
@@ -119,7 +128,8 @@ check-floorplan-catches: $(FLOW_BUILD)/3_1_global_place.odb
 	  rc=$$?; if [ $$rc -eq 1 ]; then echo "check-floorplan-catches: spoiled copy failed as expected"; \
 	  else echo "check-floorplan-catches: spoiled copy was not caught (exit $$rc)"; exit 1; fi
 
-ci-flow: check-cells-catches synth check-cells global-place check-floorplan check-floorplan-catches
+ci-flow: check-cells-catches synth check-cells global-place check-place check-floorplan \
+         check-floorplan-catches
 
 # ------------------------------------------------------------------------------
 # Verification (bench, model)

@@ -44,8 +44,12 @@ proc load_stage {odb} {
   }
 }
 
+# Cells added since the grid was built join the supply nets here
 proc save_stage {name} {
   global flow_build
+  if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+    global_connect
+  }
   write_db $flow_build/$name.odb
   puts "saved $flow_build/$name.odb"
 }

@@ -17,6 +17,27 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 
+# repair_timing can string dozens of rebuffer cells in series on a path that
+# it cannot mend (45 buf_1 on one flush path here). Every rebuffer cell fed
+# by another single-fanout rebuffer cell goes, leaving the chain's head.
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+}
+puts "repair: [llength $chained] chained rebuffer cells removed"
+if {[llength $chained]} {
+  remove_buffers {*}[get_cells $chained]
+  estimate_parasitics -placement
+}
+
 report_worst_slack -max
 report_tns
 

@@ -98,6 +98,7 @@ close $summary
 # Picture
 # ------------------------------------------------------------------------------
 
+write_verilog $flow_build/3_3_detail_place.v
 write_def $flow_build/3_3_detail_place.def
 set lefs [join [list $platform_dir/lef/sky130_fd_sc_hd.tlef $approved_dir/sky130_fd_sc_hd_approved.lef \
   $approved_dir/$sram_master.lef] ,]
