@@ -18,6 +18,7 @@ FLOW_BUILD     ?= build/flow
 ORFS_WORK      := $(FLOW_BUILD)/orfs
 ORFS_RESULTS   := $(ORFS_WORK)/results/sky130hd/lsq/base
 RTL_FILELIST   ?= rtl/files.f
+RTL_SOURCES    := $(filter-out +% -%,$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(RTL_FILELIST) 2>/dev/null))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
@@ -69,8 +70,8 @@ check-cells-catches: $(APPROVED)
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 
-$(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v: $(RTL_FILELIST) flow/config.mk \
-    constraints/lsq_func.sdc $(PLATFORM_BUILD)/sky130hd/config.mk
+$(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v &: $(RTL_FILELIST) $(RTL_SOURCES) \
+    flow/config.mk constraints/lsq_func.sdc $(PLATFORM_BUILD)/sky130hd/config.mk
 	$(ORFS) synth
 
 # ------------------------------------------------------------------------------
