@@ -38,6 +38,11 @@ proc load_stage {odb} {
   read_db $odb
   read_sdc $func_sdc
 
+  # The flow leaves both test pins free, so that the scan enable gets its
+  # buffer tree and shift paths are timed. Sign-off's modes hold them by case
+  # analysis.
+  unset_case_analysis [get_ports {test_mode scan_enable}]
+
   source $platform_dir/setRC.tcl
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage $flow_build/2_6_scan.odb
 
-set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Buffers
@@ -16,20 +15,6 @@ set block [ord::get_db_block]
 remove_buffers
 
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
-
-# buffer_ports skips inputs under case analysis, which test_mode and
-# scan_enable are in the functional SDC, so they are buffered by hand
-foreach port {test_mode scan_enable} {
-  set net [[$block findBTerm $port] getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[string match input* [[$iterm getInst] getName]]} { set buffered 1 }
-  }
-  if {!$buffered} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [$net getName] \
-      -buffer_name ${port}_input -net_name ${port}_buffered
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -42,12 +27,12 @@ set placement_density 0.50
 
 global_placement -density $placement_density -timing_driven
 
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Legal positions, so that the floorplan check judges the halos and the notch
 # on real cell positions
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-
-source [file join [file dirname [info script]] scan_stitch.tcl]
 
 estimate_parasitics -placement
 report_worst_slack -max

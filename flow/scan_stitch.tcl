@@ -33,17 +33,41 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Net that feeds a port from the inside, past its port buffer
-proc port_inner_net {bterm} {
-  set net [$bterm getNet]
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {[string match *buf* [[$inst getMaster] getName]]} {
-      if {[$bterm getIoType] eq "INPUT"} { return [[$inst findITerm X] getNet] }
-      return [list [$inst findITerm A]]
+# Buffer of its own at a scan port, made when the port has none. The port
+# stays on the buffer's outer side.
+proc port_buffer {bterm} {
+  global block
+  set name  [$bterm getName]
+  set net   [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set outer [expr {$input ? "A" : "X"}]
+  set terms [$net getITerms]
+  if {[llength $terms] == 1} {
+    set term [lindex $terms 0]
+    if {[string match *buf* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq $outer} {
+      return [$term getInst]
     }
   }
-  return $net
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] ${name}_port]
+  set inner [odb::dbNet_create $block ${name}_inner]
+  if {$input} {
+    foreach term $terms {
+      $term disconnect
+      $term connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm X] connect $inner
+    [$buffer findITerm A] connect $net
+  }
+  set pin [$bterm getBBox]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 set block [ord::get_db_block]
@@ -92,7 +116,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   while {$stop < $total && ![chain_end_ok [lindex $order [expr {$stop - 1}]]]} { incr stop }
   set members [lrange $order $start [expr {$stop - 1}]]
 
-  set previous [port_inner_net [$block findBTerm scan_in_$chain]]
+  set previous [[[port_buffer [$block findBTerm scan_in_$chain]] findITerm X] getNet]
   foreach entry $members {
     set inst [lindex $entry 3]
     set scan_in [$inst findITerm SCD]
@@ -105,17 +129,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [$output getNet]
   }
 
-  set scan_out [port_inner_net [$block findBTerm scan_out_$chain]]
-  if {[string match *ITerm* $scan_out]} {
-    lappend tied_nets [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
-  } else {
-    set bterm [$block findBTerm scan_out_$chain]
-    lappend tied_nets [$bterm getNet]
-    $bterm disconnect
-    $bterm connect $previous
-  }
+  set scan_out [[port_buffer [$block findBTerm scan_out_$chain]] findITerm A]
+  lappend tied_nets [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
 
   puts $claim "$chain\t[llength $members]\t[lindex $members 0 2]\t[lindex $members end 2]"
   puts [format "scan: chain %d, %d flops" $chain [llength $members]]
