@@ -28,7 +28,7 @@ set supply_pin_layer met5
 # Placement and repair are judged at the slow corner only
 set slow_corner ss_100C_1v60
 
-proc load_stage {odb} {
+proc load_stage {odb {mode flow}} {
   global approved_dir platform_dir sram_master slow_corner func_sdc
   global signal_layers clock_layers
 
@@ -39,9 +39,11 @@ proc load_stage {odb} {
   read_sdc $func_sdc
 
   # The flow leaves both test pins free, so that the scan enable gets its
-  # buffer tree and shift paths are timed. Sign-off's modes hold them by case
-  # analysis.
-  unset_case_analysis [get_ports {test_mode scan_enable}]
+  # buffer tree and shift paths are timed. Sign-off's modes, and the report,
+  # hold them by case analysis as the SDC does.
+  if {$mode eq "flow"} {
+    unset_case_analysis [get_ports {test_mode scan_enable}]
+  }
 
   source $platform_dir/setRC.tcl
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {

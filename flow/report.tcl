@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage $flow_build/3_3_detail_place.odb
+load_stage $flow_build/3_3_detail_place.odb func
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
