@@ -568,12 +568,16 @@ from dispatch (t) through issue (t + 1) and completion (t + 6) to retirement,
 at least nine cycles, so two loads a cycle need 18 of the 48 entries.
 
 The forwarding read port limits loads when both pipes need bank B for
-different stores. The workload run therefore issues loads of which 20%
+different stores. The throughput is claimed at a share of 10% of loads that
 forward or merge, from stores whose data was written at least two cycles
-earlier. Both pipes then need the port in at most 4% of cycles, which keeps
-the loads that complete with data at 1.96 or more a cycle against the
-requirement of 1.95. The cache hits every load, and ``cmpN_ready`` and
-``drn_ready`` stay high.
+earlier. Both pipes then need the port in at most 1% of cycles, so at most
+one load in a hundred cycles replays for the port, and the loads that
+complete with data stay above 1.98 a cycle against the requirement of 1.95.
+The cache hits every load, and ``cmpN_ready`` and ``drn_ready`` stay high.
+At a share of 20% the port is contested in 4% of cycles, and the replays
+also delay retirement enough to hold stores and drains near 0.976 a cycle,
+below their requirement of 0.98, so the claim does not extend to that
+share.
 
 10. Test
 ========
