@@ -45,6 +45,10 @@ proc load_stage {odb {mode flow}} {
     unset_case_analysis [get_ports {test_mode scan_enable}]
   }
 
+  # The probe cells are buffers by function but carry shapes on every layer,
+  # which repair would otherwise pick and which break the power grid
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8}]
+
   source $platform_dir/setRC.tcl
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
