@@ -136,6 +136,23 @@ ci-flow: check-cells-catches synth check-cells global-place check-place check-fl
 # Verification (bench, model)
 # ------------------------------------------------------------------------------
 
+.PHONY: bench model function ci
+
+# Every bench run, built with Verilator outside signoff
+bench:
+	THREADS=$(THREADS) tb/run.sh
+
+# Murphi models of the ordering rules, outside CI
+model:
+	$(MAKE) -C model
+
+# Lock, design, bench and mutants, judged by signoff
+function:
+	signoff run signoff/lsq.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# The test command of the README
+ci: function ci-flow ci-early
+
 # ------------------------------------------------------------------------------
 # Sign-off (signoff)
 # ------------------------------------------------------------------------------
