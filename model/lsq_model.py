@@ -2,16 +2,6 @@
 # lsq_model.py : program-order reference model of lsq
 # ==============================================================================
 
-"""Program-order semantics of the load-store queue.
-
-A program is a list of loads, stores and barriers in program order. Whatever
-the timing of issue, replay, flush and drain, a retired load must hold, for each
-requested byte, the byte of the youngest older store that writes it, or else the
-cache byte at that point in program order. Committed stores drain in program
-order with their corrected data. The model also classifies the SEC-DED outcome
-of the bit flips that an injection applies to a store's encoded word.
-"""
-
 from dataclasses import dataclass, field
 
 LOAD = 0
@@ -148,12 +138,12 @@ def merge(old, new, mask):
 # ------------------------------------------------------------------------------
 
 def run(program, cache):
-    """Walk the program in order and return every load, store and drain outcome.
+    """Expected load bytes, drains and ECC outcomes in program order.
 
-    cache maps a doubleword address to its initial 64-bit contents. A store
-    whose data half has an uncorrectable error leaves unknown bytes behind it,
-    so the load bytes that depend on it are marked in error_bytes and are not
-    checked at retirement.
+    Whatever the timing of issue, replay, flush and drain, a retired load holds
+    for each byte the youngest older store's byte, else the cache's. A store
+    with an uncorrectable error leaves unknown bytes behind it, which are
+    marked in error_bytes and not checked.
     """
     memory = dict(cache)
     unknown = {}
