@@ -54,3 +54,41 @@ scheme = "synchroniser"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "each reset pin is sampled by a two-stage synchronizer on its own clock"
+
+# ------------------------------------------------------------------------------
+# Faults of the project's own checks
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "scan_enable_tied_low"
+build   = "python3 tests/cases/plant_fault.py scan build/flow/6_final.v"
+command = "make check-scan"
+says    = "shift mismatches"
+needs   = ["build/flow/6_final.v"]
+
+[[fault]]
+name    = "bvalid_not_reset"
+build   = "python3 tests/cases/plant_fault.py xprop rtl/lsq_regs.sv"
+command = "make check-xprop"
+says    = "unknown control output samples"
+
+[[fault]]
+name    = "hold_buffers_over_share"
+build   = "python3 tests/cases/plant_fault.py hold build/flow/6_final.odb"
+command = "make check-hold-share"
+says    = "hold buffers take"
+needs   = ["build/flow/6_final.odb"]
+
+[[fault]]
+name    = "utilization_over_bound"
+build   = "python3 tests/cases/plant_fault.py utilization build/flow/6_final.odb"
+command = "make check-utilization"
+says    = "of the L core is over"
+needs   = ["build/flow/6_final.odb"]
+
+[[fault]]
+name    = "excluded_cell_in_final_netlist"
+build   = "python3 tests/cases/plant_fault.py cells build/flow/6_final.v"
+command = "make check-cells-final"
+says    = "1 x sky130_fd_sc_hd__dlygate4sd3_1"
+needs   = ["build/flow/6_final.v"]
