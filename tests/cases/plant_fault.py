@@ -29,7 +29,7 @@ def edit(path, pattern, replacement, what):
 # ------------------------------------------------------------------------------
 
 def xprop(path):
-    edit(path, r"^(\s*axil_bvalid\s*<=\s*)1'b0;", r"\1axil_bvalid;", "axil_bvalid keeps its value in reset")
+    edit(path, r"^(\s*axil_bvalid\s*<=\s*)(?:1'b0|'0);", r"\1axil_bvalid;", "axil_bvalid keeps its value in reset")
 
 
 def scan(path):
