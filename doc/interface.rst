@@ -333,7 +333,7 @@ flushes a committed store.
    ``test_mode``       in    1      1 in scan shift, bypasses the reset synchronizers
    ``scan_enable``     in    1      1 in scan shift, opens every clock gate
    ``scan_in_N``       in    1      scan chain N input, N = 0 to 7
-   ``scan_out_N``      out   1      scan chain N output, low in functional mode
+   ``scan_out_N``      out   1      scan chain N output, of no meaning in functional mode
    ==================  ====  =====  ==================================================
 
 3.7 AXI4-Lite and interrupt
