@@ -163,3 +163,9 @@ ci: function ci-flow ci-early
 
 clean:
 	rm -rf $(FLOW_BUILD) $(PLATFORM_BUILD)
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+include scripts/checks.mk
