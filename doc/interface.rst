@@ -16,7 +16,7 @@ reaches an output through logic alone. A ready output therefore never depends
 on the valid of the same cycle.
 
 The source of a transfer holds valid and payload until the handshake, except
-where this document allows a withdrawal (section 7). A ready may rise and fall
+where this document allows a withdrawal (section 5.5). A ready may rise and fall
 without a transfer.
 
 The design parameter ``SQ_ENTRIES`` (24 to 40, default 32) sets the store
@@ -240,9 +240,10 @@ The completion statuses are given in the following table.
 
 A load with status 1 to 4 has read nothing and must be issued again. For
 status 1 and 2, ``cmpN_sq_index`` names the store that the load waits for (for
-status 2 the youngest of the stores found). The load can be issued again once
-that store has its data (status 1) or has drained and left the queue (status
-2). Bytes of ``cmpN_data`` outside the load's mask are zero, as is the whole
+status 2 the youngest of the stores found). The load can be issued again at
+any time. It replays again until that store has its data (status 1) or has
+drained and left the queue (status 2), so the index is a hint of what to wait
+for. Bytes of ``cmpN_data`` outside the load's mask are zero, as is the whole
 of ``cmpN_data`` for status 1 to 4.
 
 Any uncorrectable error in either half of the forwarded doubleword gives
@@ -290,7 +291,8 @@ offered again, and one that finds the same or a younger load is dropped.
    Port                  Dir   Width                 Meaning
    ====================  ====  ====================  ==========================================
    ``cmt_valid``         in    1                     retirement beat
-   ``cmt_ready``         out   1                     the beat can be taken, see below
+   ``cmt_ready``         out   1                     a beat can be taken, see below
+   ``cmt_store_ready``   out   1                     a beat with ``cmt_store`` can be taken
    ``cmt_loads``         in    2                     loads retired, 0 to 2, oldest first
    ``cmt_store``         in    1                     the oldest uncommitted store commits
    ``flush_valid``       in    1                     flush request
@@ -305,18 +307,26 @@ drains. The core retires a load only after its DATA or DATA_ERROR completion,
 and a beat retires in program order, so every load and store it retires is
 older than every entry that stays.
 
-``cmt_ready`` is registered. It is high when the core domain is out of reset,
-no violation is held or offered, and either no dispatched store is
-uncommitted or the oldest uncommitted store has finished its address check
-(the cycle after S3) and its data write (the cycle after D2). A beat that
-retires only loads waits for the same condition. Once a violation is
-found, ``cmt_ready`` stays low until a flush removes the violating load, so
+A beat is taken in a cycle in which ``cmt_valid`` and ``cmt_ready`` are high
+and, if ``cmt_store`` is set, ``cmt_store_ready`` is high too. Both readies are
+registered. ``cmt_ready`` is high when the core domain is out of reset and no
+violation is held or offered. ``cmt_store_ready`` is high when ``cmt_ready``
+is high and the oldest uncommitted store has finished its address check (the
+cycle after S3) and its data write (the cycle after D2). A beat that retires
+only loads therefore never waits for a younger store, whose data may come
+from an instruction that runs only once it is the oldest. Once a violation
+is found, both readies stay low until a flush removes the violating load, so
 no load retires while a check against it is being reported.
 
 A flush removes every LQ entry from ``flush_lq_index`` to the LQ tail and
 every SQ entry from ``flush_sq_index`` to the SQ tail, and sets each tail to
 the given index. An index equal to its tail removes nothing. The core never
 flushes a committed store.
+
+A flush can remove the load of a violation or completion that the core took
+in the same cycle or earlier. The core drops such a violation or completion
+and does not answer it, because a flush at its index would remove entries
+that have since been allocated again.
 
 3.6 Clocks, resets and test
 ---------------------------
@@ -434,7 +444,10 @@ committed in cycle c is offered on ``drn_`` at the earliest in cycle c + 4.
 
 A drain accepted in cycle d is visible in the cache's response to every load
 whose L0 is in cycle d + 2 or later. The store's SQ entry stays searchable
-by loads in L1 up to cycle d + 2 and is freed at the end of that cycle.
+by loads in L1 up to cycle d + 2 and is freed at the end of that cycle. A load
+that searches in cycle d + 2 reads bank B in d + 3, after the entry is freed.
+The row still holds the store's data then, since a new store in that entry
+cannot write it before d + 5.
 
 5. Ordering and forwarding rules
 ================================
@@ -489,7 +502,9 @@ In S1 the store address is compared with every LQ entry of a load that is
 younger than the store and has been issued (the LQ entry is visible from the
 cycle after the load's L0). A load is reported if any of its bytes overlap the
 store's bytes, unless every overlapping byte was forwarded from a store
-younger than the checking store. The forwarding record of a load is visible
+younger than the checking store. That age is counted back from the load's SQ
+tail, not from the SQ head, because the forwarding store may have drained and
+left the queue, and its index may have been allocated again. The forwarding record of a load is visible
 to the check from the cycle after its L1. In the cycle of the load's L1 the
 check takes the load as having read every byte from the cache.
 
