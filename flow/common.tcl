@@ -25,16 +25,22 @@ set supply_pin_layer met5
 # Views
 # ------------------------------------------------------------------------------
 
-# Placement and repair are judged at the slow corner only
+# Placement and repair are judged at the slow corner only. From the clock
+# tree on, stages load the fast corner too for hold. The SRAM has a typical
+# view only, which both corners read.
 set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
 
-proc load_stage {odb {mode flow}} {
-  global approved_dir platform_dir sram_master slow_corner func_sdc
+proc load_stage {odb {mode flow} {corners slow}} {
+  global approved_dir platform_dir sram_master slow_corner fast_corner func_sdc
   global signal_layers clock_layers
 
-  define_corners $slow_corner
-  read_liberty -corner $slow_corner $approved_dir/sky130_fd_sc_hd__$slow_corner.lib
-  read_liberty -corner $slow_corner $approved_dir/${sram_master}_TT_1p8V_25C.lib
+  set names [lmap corner $corners { set ${corner}_corner }]
+  define_corners {*}$names
+  foreach name $names {
+    read_liberty -corner $name $approved_dir/sky130_fd_sc_hd__$name.lib
+    read_liberty -corner $name $approved_dir/${sram_master}_TT_1p8V_25C.lib
+  }
   read_db $odb
   read_sdc $func_sdc
 
@@ -71,4 +77,16 @@ proc notch_box {} {
   set x_mid [expr {([$die xMin] + [$die xMax]) / 2}]
   set y_mid [expr {([$die yMin] + [$die yMax]) / 2}]
   return [list $x_mid $y_mid [$die xMax] [$die yMax]]
+}
+
+# Setup and hold per loaded corner, in ns
+proc report_corners {stage} {
+  foreach scene [sta::scenes] {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+      lappend figures [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+    }
+    puts [format "%s: %-13s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $stage $scene {*}$figures]
+  }
 }

@@ -5,6 +5,15 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage $flow_build/3_1_global_place.odb
 
+# One tie cell per load. A single conb_1 otherwise drives the constant SRAM
+# pins (web0, wmask0, the unused address and check bits) of a whole bank
+# over millimetres of wire, at 5 ns of slew.
+set tie_cell [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0]
+set tie_library [get_name [get_property $tie_cell library]]
+foreach port {LO HI} {
+  repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/$port
+}
+
 estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
