@@ -312,7 +312,8 @@ and, if ``cmt_store`` is set, ``cmt_store_ready`` is high too. Both readies are
 registered. ``cmt_ready`` is high when the core domain is out of reset and no
 violation is held or offered. ``cmt_store_ready`` is high when ``cmt_ready``
 is high and the oldest uncommitted store has finished its address check (the
-cycle after S3) and its data write (the cycle after D2). A beat that retires
+cycle after S3) and its data write (the cycle after D2). It is low while no
+dispatched store is uncommitted. A beat that retires
 only loads therefore never waits for a younger store, whose data may come
 from an instruction that runs only once it is the oldest. Once a violation
 is found, both readies stay low until a flush removes the violating load, so
@@ -392,7 +393,7 @@ following table.
    =====  ========================================================================
    Stage  Action
    =====  ========================================================================
-   L0     handshake; the LQ entry is written at the end of the cycle
+   L0     handshake; the load is visible to the ordering check from the next cycle
    L1     search of the SQ and forward, merge or replay decision
    L2     the forwarding read address is driven to bank B
    L3     bank B data and the ``dcN_`` response are captured
