@@ -15,7 +15,7 @@ both. It is hardened flat on sky130hd, restricted to the foundry's approved
 cells, at 79 MHz.
 
 Stores arrive as separate address and data halves. Store addresses and byte
-masks are held in a 32-entry queue of flops that both load pipes search every
+masks are held in a queue of 24 flop entries that both load pipes search every
 cycle. Store data, with SEC-DED per 32-bit half, is written to two banks of
 three SRAM macros. A 48-entry load queue keeps executed loads, and every
 store address is checked against it for younger loads that read too early.
@@ -23,9 +23,12 @@ Committed stores drain in order to the data cache. An AXI4-Lite slave on a
 divided clock holds the ECC logs and thresholds.
 
 The ports, protocols and registers are given in the interface
-specification, which binds where the two documents differ. Every size below
-is an estimate until the first synthesis replaces it, and every figure that
-rests on the SRAM's typical-only model stays an estimate through sign-off.
+specification, which binds where the two documents differ. Sizes and slacks
+below are measured where a run is named and estimates otherwise. Every
+figure that rests on the SRAM's typical-only model stays an estimate through
+sign-off. Runs P4 and P5 are the placement runs of RTL 71a3f1d at
+``SQ_ENTRIES`` = 32, before and after one tie cell was given to every
+constant SRAM pin.
 
 The main figures are given in the following table.
 
@@ -36,18 +39,19 @@ The main figures are given in the following table.
    ===============================  ==========================================
    Core clock                       79 MHz (12.66 ns) at ss, 1.60 V, 100 C
    Register clock                   39.5 MHz, divided by two outside the block
-   Standard cells, placed           about 35,000 (taps, fill, decap excluded)
+   Standard cells, placed           64,921 at ``SQ_ENTRIES`` = 32 (run P5),
+                                    about 57,000 at 24 (estimate)
    SRAM macros                      six ``sky130_sram_1kbyte_1rw1r_32x256_8``
-   Store queue                      ``SQ_ENTRIES`` = 32 (24 to 40 allowed)
+   Store queue                      ``SQ_ENTRIES`` = 24 (24 to 40 allowed)
    Load queue                       48 entries
    Throughput                       2 loads, 1 store and 1 drain per cycle
-   Outline                          L, 2,960 x 1,480 um bounding box
-   Utilization at first placement   45%
+   Outline                          L, 3,060 x 1,530 um die at 24 entries
+   Utilization at the floorplan     45% target, 44.8% at 24 entries
    ===============================  ==========================================
 
 One flat level was chosen because the one-cycle search loop would otherwise
-cross a partition boundary, and because 35,000 cells and six macros fit one
-run of a few hours.
+cross a partition boundary. Synthesis through detailed placement of the flat
+block took about ten minutes on eight threads in run P4.
 
 2. Clocks, resets and modes
 ===========================
@@ -72,8 +76,14 @@ domains are timed as synchronous paths, and the two trees are balanced
 against each other. In scan shift the test controller drives the shift clock
 on both pins, and it is one SDC clock with two sources.
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through a two-stage ``lsq_reset_sync`` on its own clock. The
+Each domain has its own active-low reset pin, sampled by a two-stage
+``lsq_reset_sync`` on its own clock, so both assertion and release take
+effect on that clock's edges. The synchronized reset drives the
+asynchronous reset pins of the domain's flops, which therefore change only
+on a clock edge and are timed as recovery and removal paths. Registers that
+feed the other domain take the synchronized reset as a synchronous reset,
+and the receiver ignores them while its registered copy of the sender's
+reset state is set. In test mode the pin drives the reset directly. The
 minimum lengths (8 ``clk`` cycles for ``rst_n``, 4 ``reg_clk`` cycles for
 ``reg_rst_n``) and the effect of each reset alone are given in section
 "Resets" of the interface specification.
@@ -86,46 +96,61 @@ signed off at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, with
 3. Units
 ========
 
-The RTL has one module per file. The units and their estimated sizes, for
-both instances where a unit is used twice, are given in the following table.
+The RTL has one module per file. The units and their placed sizes in run P5
+(``SQ_ENTRIES`` = 32, taps excluded, both instances where a unit is used
+twice) are given in the following table.
 
-.. table:: Units (estimates, ``SQ_ENTRIES`` = 32)
+.. table:: Units, placed in run P5
 
    ==========================  =================================================  ======  ======
    Module                      Function                                           Flops   Cells
    ==========================  =================================================  ======  ======
-   ``lsq_store_search`` (2)    compare one load against every SQ entry, age       150     7,500
-                               mask, youngest older store per byte, forward,
-                               merge or replay decision
-   ``lsq_store_addr_queue``    SQ entries (address[39:3], mask, address valid,    1,700   3,000
-                               data valid, committed, draining)
-   ``lsq_load_queue``          LQ entries (address[39:3], mask, SQ tail,          3,600   5,000
-                               performed, forwarding SQ index and bytes)
-   ``lsq_order_check``         each store address against every LQ entry,         100     4,400
-                               oldest younger load that read too early
-   ``lsq_load_pipe`` (2)       pipeline registers, bank B capture, SEC-DED        1,900   5,000
-                               correction, byte merge, completion buffer
-   ``lsq_store_data``          SEC-DED encode, write pipeline, both banks         200     600
-   ``lsq_drain``               head read, SEC-DED correction, output queue        250     1,200
-   ``lsq_regs``                AXI4-Lite slave, ECC logs, thresholds, error       350     1,500
-                               injection, interrupt
-   ``lsq_control``             pointers, dispatch, commit, flush, ready           150     800
-   wrappers                    ``lsq_sram``, ``lsq_clock_gate``,
-                               ``lsq_reset_sync``
-   Total                                                                          8,400   29,000
+   ``lsq_store_search`` (2)    upper address, byte overlap and age against        206     15,578
+                               every SQ entry in L0, lower address and youngest
+                               older store in L1, forward, merge or replay
+                               decision
+   ``lsq_store_addr_queue``    SQ entries (address[39:3], mask, address valid,    1,536   2,367
+                               data valid, check done)
+   ``lsq_load_queue``          LQ entries (address[39:3], mask, SQ tail,          3,168   12,181
+                               forwarding SQ index and bytes), performed bits
+   ``lsq_order_check``         each store address against every LQ entry and      129     12,461
+                               the loads in L1 and L2, oldest violating load,
+                               held violation
+   ``lsq_load_pipe`` (2)       L0 to L4 registers, bank B grant and capture,      2,010   9,077
+                               SEC-DED correction, byte merge, eight-entry
+                               completion buffer, issue ready
+   ``lsq_store_data``          SEC-DED encode, error injection, write pipeline,   156     1,612
+                               both banks of ``lsq_sram`` (macros not counted)
+   ``lsq_drain``               bank A read, SEC-DED correction, output queue,     651     5,634
+                               entry free two cycles after the drain
+   ``lsq_ecc_log``             ECC counters, last error record, injection         51      427
+                               request, in the core domain
+   ``lsq_regs``                AXI4-Lite slave, registers, interrupt              172     1,166
+   ``lsq_control``             pointers, dispatch, commit and flush, readies      35      730
+   ``lsq_reset_sync`` (2)      two-stage reset synchronizers                      4       12
+   top level                   reset state copies, port buffers, repair           4       3,676
+                               buffers, tie cells
+   Total                                                                          8,122   64,921
    ==========================  =================================================  ======  ======
 
-The load pipes are larger than in the first estimate because each pipe's
-eight-entry completion buffer (64 data bits, LQ index, status and SQ index)
-alone holds 640 flops. Repair and the clock tree should bring the count near
-35,000. ``SQ_ENTRIES`` is then set within 24 to 40 to come nearest that
-figure. Every pointer, age mask and select must work for any value in that
-range, not only for powers of two. The size setting of the sign-off
-configuration is 46,700 cells, so the check's ceiling of 1.5 times the
-setting is 70,000, twice the planned count.
+The flop count is close to the plan's 8,400, but the combinational logic is
+about twice the plan's 29,000 synthesized cells. The 48-entry compares and
+selects of the load queue and the order check, the drain's correction and
+queue, and the second store search account for most of the difference. Run P4,
+before the tie cells were split, placed 62,281 cells.
 
-Each SQ and LQ entry has its own clock gate, an ``sdlclkp`` whose test enable
-is ``scan_enable``, so there are 80 gates at the default depth.
+Against the statement of work's 35,000 cells, ``SQ_ENTRIES`` is set to 24,
+the smallest accepted depth. The placed count at 24 entries has not been
+measured yet. The 24-entry synthesis (RTL 1552eb9) has 51,211 instances
+against 58,338 for run P5, and P5 scaled by that ratio gives about 57,000
+placed cells, still about 60% over the requirement. The size setting of the
+sign-off configuration is 46,700 cells, so the check's ceiling of 1.5 times
+the setting is 70,000. Every pointer, age mask and select works for any
+depth from 24 to 40, not only for powers of two.
+
+Each SQ and LQ entry has its own clock gate, an ``sdlclkp_4`` behind
+``lsq_clock_gate`` whose test enable is ``scan_enable``, so there are 72
+gates at 24 entries (80 in run P5).
 
 4. Pipelines
 ============
@@ -142,29 +167,40 @@ table. The address is registered at the end of L0.
    Stage  Work
    =====  ==================================================================
    L0     The issue arrives at 5.7 ns. ``lsq_store_search`` decodes the age
-          mask of older SQ entries from the SQ head and the load's SQ tail.
-          Address, mask and age mask are registered, and
-          ``lsq_load_queue`` writes the LQ entry.
-   L1     ``lsq_store_search`` compares the doubleword address with every SQ
-          entry, applies byte overlap and the age mask, finds the youngest
-          older store for each byte, checks that one store with valid data
-          serves the load, and registers the forward, merge or replay
-          decision. This is the one-cycle loop of section 8.2.
-   L2     The selected SQ index drives bank B port 1, after the grant
-          between the two pipes.
+          mask of older SQ entries from the SQ head and the load's SQ tail,
+          and compares address bits 39:16 and the byte mask with every SQ
+          entry, and with the store in S1 from its S1 registers. The
+          per-entry result, address bits 15:3 and the mask are registered.
+   L1     ``lsq_store_search`` compares address bits 15:3 with the entries
+          that passed L0 and have their address valid, finds the youngest
+          older store with a binary tree over the entries, checks that
+          this one store writes every overlapping byte and has valid data,
+          and registers the forward, merge or replay decision. This is the
+          one-cycle loop of section 8.2. The order check sees the load from
+          the pipe registers.
+   L2     The two pipes are granted bank B port 1, and the granted SQ index
+          drives it. A load that loses the grant completes with
+          REPLAY_BANK. ``lsq_load_queue`` writes the LQ entry, with its
+          forwarding record and performed bit, at the end of L2.
    L3     Bank B gives data after the falling edge, and ``lsq_load_pipe``
           captures it at the next rising edge beside the macros. The
-          ``dcN_`` response is registered.
+          ``dcN_`` response is registered. The LQ entry of a load that lost
+          the grant leaves the order check and its performed bit clears.
    L4     SEC-DED check and correction, then the per-byte merge with the
-          cache doubleword.
-   L5     The completion enters the buffer and can drive ``cmpN_``.
+          cache doubleword. A miss clears the performed bit.
+   L5     The completion is in the output register or one of the seven
+          buffer slots behind it, and can drive ``cmpN_``.
    =====  ==================================================================
 
-Everything that can be decoded before L1 is decoded in L0 and registered. The
-compare may be split, with the upper address bits compared in L0, and that
-part then also compares the store in S1. The budget of section 8.2 closes
-without the split, so it is held back for the case in which placed timing
-misses the milestone of section 8.5.
+Everything that can be decoded before L1 is decoded in L0 and registered, so
+the compare is split, and only the 13 lower address bits and the
+address-valid bit remain in the loop. The LQ entry is written at the end of
+L2 and not in L0, which keeps the load queue off the search loop. The order
+check covers loads in L1 and L2 from the pipe registers, so a load is still
+visible to it from the cycle after its L0, as the interface specification
+requires. A flush does not reach the bank B request or the LQ write. Removed
+loads are masked from the order check by the LQ live range until allocation
+clears their bits.
 
 4.2 Store pipes and drain
 -------------------------
@@ -178,15 +214,19 @@ following table.
    Stage  Unit                    Work
    =====  ======================  ==============================================
    S0     ``lsq_control``         ``sta_`` handshake, address registered
-   S1     ``lsq_order_check``     compare with every LQ entry, SQ address
-                                  written at the end of the cycle
-   S2     ``lsq_order_check``     oldest violating load selected
-   S3     ``lsq_order_check``     ``viol_`` offered, check finished
+   S1     ``lsq_order_check``     compare with every LQ entry and with the
+                                  loads in L1 and L2, SQ address written at
+                                  the end of the cycle
+   S2     ``lsq_order_check``     oldest violating load selected by one tree
+                                  over the 48 entries
+   S3     ``lsq_order_check``     violation held and offered on ``viol_``,
+                                  check-done bit set at the end of the cycle
    D0     ``lsq_store_data``      ``std_`` handshake, data registered
    D1     ``lsq_store_data``      SEC-DED encode, error injection
    D2     ``lsq_store_data``      write to both banks on port 0, data valid set
                                   at the end of the cycle
-   c      ``lsq_control``         commit handshake
+   c      ``lsq_control``         commit handshake, with ``cmt_store_ready``
+                                  for a beat that commits a store
    c+1    ``lsq_drain``           head address driven to bank A port 1
    c+2    ``lsq_drain``           bank A data captured beside the macros
    c+3    ``lsq_drain``           SEC-DED correction
@@ -194,7 +234,10 @@ following table.
    =====  ======================  ==============================================
 
 The data-valid bit is set only once the write has taken place, and neither a
-load nor the drain reads the row before then. A drained entry and its rows
+load nor the drain reads the row before then. ``cmt_store_ready`` rises for
+the oldest uncommitted store once both its check-done and data-valid bits
+are set, and ``cmt_ready`` alone governs a beat that retires only loads.
+Both are low while a violation is held. A drained entry and its rows
 stay searchable up to two cycles after the drain handshake (section "Drain"
 of the interface specification), and that time counts in the SQ occupancy of
 section 9.
@@ -245,38 +288,43 @@ every input pin.
 The outline is an L, a 2:1 rectangle less its northeast quarter, which holds
 the data cache's tag array. Utilization is counted as the flow and the
 sign-off report count it, standard cells and macros over the L-shaped core.
-The core size follows from the planned areas at 45%, as the following table
-shows.
+The floorplan stage sizes the die from the synthesized areas at 45%, with a
+10 um core margin on every side, and rounds the width up to 20 um. The width
+is also held to at least the south row of section 6.2 (800 + 4 x 479.78 +
+4 x 60 + 10 = 2,969 um). The derivation for the 24-entry synthesis (RTL
+1552eb9) is given in the following table.
 
-.. table:: Core size
+.. table:: Die size at ``SQ_ENTRIES`` = 24
 
    ==================================================  ====================
    Quantity                                            Value
    ==================================================  ====================
    Macro area, 6 x 479.78 x 397.5 um                   1,144,275 um2
-   Standard-cell area (estimate)                       330,000 um2
-   Core area at 45%, (1,144,275 + 330,000) / 0.45      3,276,170 um2
+   Standard-cell area after synthesis                  385,938 um2
+   L area at 45%, (1,144,275 + 385,938) / 0.45         3,400,473 um2
    L area for a bounding box of 2H x H                 0.75 x 2H x H = 1.5 H2
-   H = sqrt(3,276,170 / 1.5)                           1,478 um
-   Core bounding box, rounded up                       2,960 x 1,480 um
-   Each quarter (southwest, southeast, northwest)      1,480 x 740 um
-   Core area of the L                                  3,285,600 um2
-   Utilization at the estimate                         44.9%
+   H = sqrt(3,400,473 / 1.5) + 2 x 10 um               1,526 um
+   Die width, 2H rounded up to 20 um                   3,060 um
+   Die height                                          1,530 um
+   Core bounding box                                   (10.12, 10.88) to
+                                                       (3,049.80, 1,517.76) um
+   Core area of the L in rows                          3,415,215 um2
+   Utilization at the floorplan                        44.8%
    ==================================================  ====================
 
-The cell area rests on 8,400 scan flops of 26.3 um2 (221,000 um2) and about
-26,600 other cells of 4.1 um2 on average. If the other cells average 6 um2,
-the cell area is about 380,000 um2 and utilization in the same outline is
-46.4%. Because the macros dominate, a 10% error in cell area moves the side
-of the outline by only 1%, so the outline is fixed at the first floorplan and
-not resized for later growth.
+At 32 entries (runs P4 and P5) the same rule gave a die of 3,100 x 1,550 um
+and 44.7% at the floorplan. Placement adds taps, repair buffers and tie
+cells, and P5 measured 49.1% over the L (cells, taps and macros). Because
+the macros dominate, a 10% error in cell area moves the side of the outline
+by only about 1%.
 
-The corners of the core, from the origin counterclockwise, are (0, 0),
-(2960, 0), (2960, 740), (1480, 740), (1480, 1480) and (0, 1480). The outline
-is drawn as a six-vertex die polygon. If a step cannot take the polygon, the
-fallback is the bounding box with placement and routing blockages over the
-notch, and that change is reviewed as an architecture change. Rows are
-snapped to the 0.46 x 2.72 um site.
+The die corners, from the origin counterclockwise, are (0, 0), (W, 0),
+(W, W/4), (W/2, W/4), (W/2, W/2) and (0, W/2) for a die width W, that is
+(3060, 765), (1530, 765) and (1530, 1530) for the inner corners at 24
+entries. The die is drawn as a six-vertex polygon, and rows exist only inside
+the L (554 rows of the 0.46 x 2.72 um site). The global router still plans
+on the bounding box, so the notch also carries an obstruction on met1 to
+met5.
 
 6.2 Macro placement
 -------------------
@@ -286,105 +334,107 @@ their pins would lie against their layers' directions. Three unturned macros
 with 60 um channels take 3 x 479.78 + 2 x 60 = 1,559 um, which is longer than
 an arm, so the banks are split into a south row and a northwest pair. Port 0
 pins lie on the macro's lower edge and port 1 pins on its upper edge. The
-planned macro origins (lower left, in core coordinates) are given in the
-following table.
+macros are found by master name and instance path, and their origins at 24
+entries (lower left, die coordinates) are given in the following table.
 
-.. table:: Macro placement
+.. table:: Macro placement at ``SQ_ENTRIES`` = 24
 
    ====================  ======  ==========  ==========  ==========================
    Instance              Orient  x (um)      y (um)      Port 1 faces
    ====================  ======  ==========  ==========  ==========================
-   ``u_bank_b_check``    R0      800.00      60.00       north, toward L0 to L2
-   ``u_bank_a_low``      R0      1,339.78    60.00       north, toward the drain
-   ``u_bank_a_high``     R0      1,879.56    60.00       north, toward the drain
-   ``u_bank_a_check``    R0      2,419.34    60.00       north, toward the drain
-   ``u_bank_b_low``      MX      400.44      1,022.50    south, toward L3 to L5
-   ``u_bank_b_high``     MX      940.22      1,022.50    south, toward L3 to L5
+   ``u_bank_b_check``    R0      799.94      72.50       north, toward L0 to L2
+   ``u_bank_a_low``      R0      1,339.98    72.50       north, toward the drain
+   ``u_bank_a_high``     R0      1,879.56    72.50       north, toward the drain
+   ``u_bank_a_check``    R0      2,419.14    72.50       north, toward the drain
+   ``u_bank_b_low``      MX      440.22      1,059.20    south, toward L3 to L5
+   ``u_bank_b_high``     MX      980.26      1,059.20    south, toward L3 to L5
    ====================  ======  ==========  ==========  ==========================
 
-The south row leaves a 60 um channel to the south outline for the port 0
-write bus, 60 um between macros and 60.9 um to the east outline
-(800 + 4 x 479.78 + 3 x 60 = 2,899.1 um). Above it, 282.5 um of the
-southeast arm (y = 457.5 to 740 um) holds the bank A capture and the drain
-stages under the drain pins. The northwest pair is mirrored (MX), so port 0
-faces a 60 um north channel and port 1 faces south. It ends 60 um short of
-the notch edge, which leaves the lower notch edge free for the cache
-response pins, and 400 um of the arm's west end free for the completion
-buffers beside the completion pins.
+The south row starts at x = 800 um and steps by the macro width plus 60 um,
+each origin snapped to the site grid. Its top edge is placed 0.8 um above a
+multiple of 6.9 um, because the router's tracks then stay clear at the macro
+pins, where offsets of 2.5 and 3.6 um overflowed. That puts the row's lower
+edge 61.6 um above the core edge for the port 0 write bus, and the row ends
+at 2,898.92 um, 151 um short of the east core edge. Above it, the southeast
+arm holds 285 um of rows (y = 470 to 755 um) for the bank A capture and the
+drain stages under the drain pins.
 
-The regions of the logic are given in the following table.
+The northwest pair is mirrored (MX), so port 0 faces a 61 um north channel
+and port 1 faces south. It ends 60 um short of the east end of the arm's
+rows (x = 1,520 um), which leaves the lower notch edge free for the cache
+response pins, and 430 um of the arm's west end free for the completion
+buffers beside the completion pins. Its top edge follows the same 6.9 um
+rule, rounded down.
 
-.. table:: Logic regions
+Every macro has a hard placement halo of 10 um. Soft blockages cover the
+channels between the macros of each row, the channel between each row and
+the outline, and the channel between the northwest pair and the notch, so
+global placement keeps logic out and repair can still put buffers there.
 
-   ==============================  ============================================
-   Region                          Contents
-   ==============================  ============================================
-   southwest, against the west     SQ and both store searches in one tight
-   edge, about 430 x 430 um        region, L0 to L2
-   southwest, beside the search    LQ, order check, control, store data pipe
-   region
-   southwest, near the south pins  register block
-   southeast arm above the row     bank A capture, drain correction and queue
-   northwest arm below the pair    bank B capture, L3 and L4, cache response
-                                   registers
-   northwest arm, west end         L5 and the completion buffers
-   ==============================  ============================================
-
-Only the SQ and the searches form the tight region, because the search loop
-needs them together. Placement density keeps the logic compact, and the
-channels between macros carry soft blockages, so only buffers are placed
-there.
+No region or fence is set for the logic. Global placement is timing driven
+at a target density of 0.50. In run P5 the queues, searches, order check and
+load pipes settled against the west edge, from the south edge up to below
+the northwest pair, and the drain logic in small groups above the south
+row.
 
 6.3 Pins
 --------
 
-The pins are placed by edge as given in the following table. The counts are
-for ``SQ_ENTRIES`` of 24 to 32. From 33 entries every SQ index is one bit
-wider, which adds nine pins to the west edge.
+The pins are found by prefix and spread evenly along each edge, on routing
+tracks, as given in the following table. The counts hold for ``SQ_ENTRIES``
+of 24 to 32. From 33 entries every SQ index is one bit wider, which adds
+nine pins to the west edge. The positions are for the 3,060 x 1,530 um die.
 
 .. table:: Pin edges
 
    ===============================  ==============  ===========  ==========
-   Edge                             Interfaces      Pins         Layer
+   Edge and span                    Interfaces      Pins         Layer
    ===============================  ==============  ===========  ==========
-   west (x = 0, 1,480 um)           core side       462          met3
-   notch vertical edge (x = 1,480,  ``dc0_``,       134          met3
-   y = 740 to 1,480 um)             ``dc1_``
-   notch horizontal edge (y = 740,  ``drn_``        112          met2
-   x = 1,480 to 2,960 um)
-   south, west of the south row     registers,      121          met2
-   (x = 0 to 800 um)                clocks, test
+   west, x = 0, y = 20 to 1,510 um  core side       463          met3
+   notch vertical edge, x = 1,530,  ``dc0_``,       134          met3
+   y = 785 to 1,039 um              ``dc1_``
+   notch horizontal edge, y = 765,  ``drn_``        112          met2
+   x = 1,550 to 3,040 um
+   south, y = 0, x = 20 to 780 um   registers,      121          met2
+                                    clocks, test
    ===============================  ==============  ===========  ==========
 
 On the west edge the groups run from south to north in the order given in
-the following table, so the completions sit nearest the northwest arm.
+the following table, so the completions sit nearest the northwest arm. The
+pins lie about 3.2 um apart, which uses 463 of about 2,190 met3 tracks.
 
 .. table:: West edge order
 
-   =====  ==================================  ======
-   Order  Group                               Pins
-   =====  ==================================  ======
-   1      ``flush_``, ``viol_``               30
-   2      ``cmt_``                            5
-   3      ``disp_``                           18
-   4      ``sta_``, ``std_``                  125
-   5      ``ld0_``, ``ld1_``                  120
-   6      ``cmp0_``, ``cmp1_``                164
-   =====  ==================================  ======
+   =====  ==================================  ======  ===================
+   Order  Group                               Pins    y (um), about
+   =====  ==================================  ======  ===================
+   1      ``flush_``                          15      20 to 68
+   2      ``cmt_``                            6       68 to 88
+   3      ``disp_``                           18      88 to 145
+   4      ``sta_``                            53      145 to 316
+   5      ``std_``                            72      316 to 548
+   6      ``ld0_``                            60      548 to 741
+   7      ``ld1_``                            60      741 to 934
+   8      ``cmp0_``                           82      934 to 1,198
+   9      ``cmp1_``                           82      1,198 to 1,462
+   10     ``viol_``                           15      1,462 to 1,510
+   =====  ==================================  ======  ===================
 
-``viol_`` sits with ``flush_``, because the core answers a violation with a
-flush. The cache response pins take the lower part of the notch's vertical
-edge, next to the L3 registers, and the drain pins the western part of the
-horizontal edge, above the drain queue. On the south edge the clocks enter
-nearest the middle of the west segment, with the AXI4-Lite pins to their
-east and the test pins to their west. The west edge uses 462 of about 2,170
-met3 tracks (0.68 um pitch), so pins are spread evenly inside each group.
+The cache response pins take the part of the notch's vertical edge below the
+northwest pair, next to the L3 registers, and the drain pins the whole
+horizontal edge above the drain logic. On the south edge the pins run from
+west to east as ``axil_``, ``reg_irq``, ``clk``, ``reg_clk``, ``rst_n``,
+``reg_rst_n``, ``test_mode``, ``scan_enable``, ``scan_in_N`` and
+``scan_out_N``, so the clocks enter at about x = 645 um. Every port gets a
+``buf_2`` before global placement.
 
 7. Power grid
 =============
 
-The grid uses met4 and met5 straps, and no signal is routed on met5. The
-layers are given in the following table.
+The supply nets are ``VDD`` and ``VSS``. They join the cells' ``VPWR`` and
+``VGND`` pins (and the ``VPB`` and ``VNB`` bodies) and the macros'
+``vccd1`` and ``vssd1`` pins. The grid uses met4 and met5 straps, and no
+signal is routed on met5. The layers are given in the following table.
 
 .. table:: Power grid
 
@@ -392,45 +442,47 @@ layers are given in the following table.
    Layer    Direction    Width       Pitch per net                 Use
    =======  ===========  ==========  ============================  ===============
    met1     horizontal   0.48 um     2.72 um (cell rows)           cell rails
-   met4     vertical     1.6 um      100 um, nets 50 um apart      straps, cut at
-                                                                   macro halos
-   met5     horizontal   3.2 um      100 um, nets 50 um apart      straps and the
-                                                                   block's pins
+   met4     vertical     1.60 um     27.14 um, nets 13.57 um       straps, cut at
+                                     apart                         macro halos
+   met5     horizontal   1.60 um     27.20 um, nets 13.60 um       straps and the
+                                     apart                         block's pins
    =======  ===========  ==========  ============================  ===============
 
-The met5 straps cross the macros and join the vertical met4 sides of each
-macro's ring. The block's supply pins are its met5 straps, and sign-off feeds
-them at their two ends on the outline, not along their length, so that the
-drop is not understated. Straps south of y = 740 um run the full 2,960 um
-between the west and east edges. Straps in the northwest arm run 1,480 um
-from the west edge to the notch edge.
+The met5 straps cross the macros and join the met4 sides of each macro's
+ring through a separate macro grid with a 2 um halo. The block's supply pins
+are its met5 straps, and sign-off feeds them at their two ends on the
+outline, not along their length, so that the drop is not understated. Straps
+south of the notch run the full width between the west and east edges.
+Straps in the northwest arm run from the west edge to the notch edge. At the
+3,100 um die of run P5 there are 56 straps per net, and the feed points in
+the sign-off configuration are written from the grid by
+``make power-sources``.
 
 The static drop is limited to 3% per rail, taken as 48 mV of the 1.60 V slow
-corner. Power is estimated at 30 mW for the six macros (5 mW each) and about
-20 mW for the logic, 50 mW in all, or 15 mW/mm2 on average. The grid is sized
-for twice that density, J = 30 mW/mm2, drawn at 1.60 V (18.8 mA/mm2). A strap
-fed at both ends and loaded evenly drops most at its middle, by
-J x p x L2 x Rs / (8 x w) for a strap of length L, width w and pitch p. The
-resulting drops are given in the following table.
+corner. The plan estimated 30 mW for the six macros (5 mW each) and 20 mW for
+the logic. At the measured cell count the logic may be nearer 35 mW, which
+gives 19 mW/mm2 over the 3.42 mm2 core. The grid is sized for
+J = 30 mW/mm2, drawn at 1.60 V (18.8 mA/mm2). A strap fed at both ends and
+loaded evenly drops most at its middle, by J x p x L2 x Rs / (8 x w) for a
+strap of length L, width w and pitch p. The resulting drops at 24 entries
+are given in the following table.
 
 .. table:: Static drop estimate per rail
 
    ==========================================================  ==========
    Part                                                        Drop
    ==========================================================  ==========
-   met5, L = 2,960 um, w = 3.2 um, p = 100 um, 0.0285 ohm/sq   18.3 mV
-   met5, northwest arm, L = 1,480 um                           4.6 mV
-   met4 between met5 straps, 100 um, w = 1.6 um, 0.047 ohm/sq  0.1 mV
-   met1 rails between met4 straps, 100 um, 0.125 ohm/sq        < 0.1 mV
-   vias, 0.19 mA per met4 to met5 crossing                     < 0.1 mV
-   Total, worst strap                                          18.5 mV
+   met5, L = 3,040 um, w = 1.6 um, p = 27.2 um, 0.0285 ohm/sq  10.5 mV
+   met5, northwest arm, L = 1,510 um                           2.6 mV
+   met4 between met5 straps, 27.2 um, 1.6 um, 0.047 ohm/sq     < 0.1 mV
+   met1 rails between met4 straps, 27.1 um, 0.125 ohm/sq       < 0.1 mV
+   Total, worst strap                                          10.6 mV
    Limit                                                       48 mV
    ==========================================================  ==========
 
-Nearly all the drop is along the long met5 straps, so strap width and pitch
-are the grid's main settings. A grid of 1.6 um met5 straps at 153.6 um would
-drop 56 mV on the same strap, over the limit. Sign-off measures the drop with
-the workload's simulated power plus 5 mW per macro.
+Nearly all the drop is along the long met5 straps, so their width over pitch
+is the grid's main setting. Sign-off measures the drop with the workload's
+simulated power plus 5 mW per macro, and that measurement has not been run.
 
 8. Timing budgets
 =================
@@ -472,7 +524,8 @@ AND-OR logic and not as multiplexers.
 ---------------
 
 The L1 search must close in one 12.66 ns cycle at ss_100C_1v60 with scan
-flops. From the period, 0.38 ns of uncertainty and 0.47 ns of setup leave
+flops. The budget below is the one for a full 37-bit compare in L1, from
+before the split of section 4.1, and the RTL now has the shorter path. From the period, 0.38 ns of uncertainty and 0.47 ns of setup leave
 11.81 ns, and the 5% late derate on the data path leaves
 11.81 / 1.05 = 11.25 ns from the launching clock pin. The path is given,
 level by level with slews carried from level to level, in the following
@@ -498,10 +551,17 @@ table.
    =====================================  ==========================================  ======  ========
 
 The wire capacitance of the compare bus is in the loads above. Its resistance
-adds little, because a 430 um branch on met3 is about 70 ohm. The margin is
-19% of the period, and it is the reason for the tight search region of
-section 6.2. With 40 SQ entries the select needs a sixth prefix level and the
-bus a larger load, about 0.4 ns in all, which leaves about 2 ns.
+adds little, because a 430 um branch on met3 is about 70 ohm. With 40 SQ
+entries the select needs a sixth level and the bus a larger load, about
+0.4 ns in all, which leaves about 2 ns.
+
+The RTL moves the compare of bits 39:16, the byte overlap and the age mask
+into L0, so L1 holds a 13-bit compare, the address-valid bit, a binary
+youngest-store tree of five levels at 24 or 32 entries and the decision. In
+run P5 no search-loop endpoint was among the nine failing endpoints at the
+slow corner. The worst paths ran from the ``flush_`` inputs to
+``cmt_ready`` (-0.129 ns) and to the LQ performed bits (-0.04 ns), and from
+the bank B grant to the macros' ``addr1`` pins (-0.01 ns).
 
 8.3 Bank B read
 ---------------
@@ -540,9 +600,9 @@ where it applies and the 5% derate, is given in the following table.
    ==============================  ==========  ===========  ==========  ============
 
 The tightest input is the load issue, which in L0 also decodes the age mask
-(about 1.5 ns) and, if the compare is split, compares the upper address bits
-(about 2.7 ns with the fan-out of section 8.2). Both fit in 5.82 ns with the
-pins within 500 um of the L0 registers. The scan budgets (40% of the shift
+(about 1.5 ns) and compares address bits 39:16 with every entry (about
+2.7 ns with the fan-out of section 8.2). Both fit in 5.82 ns with the pins
+within 500 um of the L0 registers. The scan budgets (40% of the shift
 period) and the 0 ns minimum are this plan's own, because the statement of
 work gives none.
 
@@ -550,9 +610,47 @@ work gives none.
 -------------------------
 
 Placed slack at the slow corner must be no worse than -0.63 ns (5% of the
-period) before routing starts. Hold buffers stay under 8% of the cell area,
-about 26,400 um2 or 7,000 ``buf_1`` at the estimated area. No delay cell is
-approved, so hold is repaired with buffers only.
+period) before routing starts. Run P4 reached -0.368 ns and run P5
+-0.129 ns (TNS -0.300 ns, nine endpoints), so the milestone is met at 32
+entries. Hold buffers stay under 8% of the cell area, which is about
+43,300 um2 at the 541,791 um2 of run P5. No delay cell is approved, so hold
+is repaired with buffers only.
+
+8.6 Constraints
+---------------
+
+Each mode has its own SDC, arranged by clock and interface. Both read the
+sign-off command's helper for budgets at the mean clock arrival, and both
+switch to propagated clocks once the clock tree is built. Their contents are
+given in the following table.
+
+.. table:: Constraints by mode
+
+   ======================  ===================================  ===================================
+   Item                    ``lsq_func.sdc``                     ``lsq_scan_shift.sdc``
+   ======================  ===================================  ===================================
+   clocks                  ``core_clk`` 12.66 ns on ``clk``,    ``scan_clk`` 40 ns on ``clk`` and
+                           ``reg_clk`` 25.32 ns on ``reg_clk``  ``reg_clk``
+                           with rising edges aligned, no
+                           clock groups
+   uncertainty             0.38 ns setup, 0.05 ns hold          0.38 ns setup, 0.05 ns hold
+   case analysis           ``test_mode`` = 0,                   ``test_mode`` = 1,
+                           ``scan_enable`` = 0                  ``scan_enable`` = 1
+   derates                 5% early and late on cells and       as functional
+                           nets, 10% on the SRAM arcs
+   boundary                ``buf_4`` driver, 10 fF load         as functional
+   core side ports         5.7 ns in, 6.3 ns out                16 ns in and out on every port
+   cache side ports        5.1 ns in and out                    (minimum 0 ns)
+   register ports          12.7 ns in and out on ``reg_clk``
+   resets and test pins    5.7 ns in, 6.3 ns out, each reset
+                           on its own clock
+   minimum delay           0 ns on every port
+   slew                    0.75 ns on the design                0.75 ns on the design
+   ======================  ===================================  ===================================
+
+There is no false path and no multicycle path. The SRAM address and mask pins
+are held to the design's 0.75 ns slew limit in place of the view's 0.04 ns,
+for the reason given in section 5.
 
 9. Throughput and queue depth
 =============================
@@ -577,35 +675,56 @@ The cache hits every load, and ``cmpN_ready`` and ``drn_ready`` stay high.
 At a share of 20% the port is contested in 4% of cycles, and the replays
 also delay retirement enough to hold stores and drains near 0.976 a cycle,
 below their requirement of 0.98, so the claim does not extend to that
-share.
+share. The workload run measures the three rates (section "Testbench" of
+the verification plan).
 
 10. Test
 ========
 
-The design has full scan in eight chains of about 1,050 flops, stitched by
-placement. Each chain shifts in 42 us at 25 MHz. The approved list has no
-lockup latch, so a chain crosses between the two clock trees at most once,
-and hold repair covers that step in ``scan_shift``. The register-domain flops
-form the tail of one chain for that reason. No chain ends on the first stage
-of a reset synchronizer. In scan shift the entry clock gates are open, the
-reset synchronizers are bypassed and both reset pins must be high.
+The design has full scan in eight chains, stitched after global placement
+in bands across the layout. Run P5 has 8,122 scan flops, in chains of 1,010
+to 1,016 flops, so each chain shifts in about 41 us at 25 MHz. The approved
+list has no lockup latch, so a chain crosses between the two clock trees at
+most once, and hold repair covers that step in ``scan_shift``. The
+register-domain flops form the tail of the last chain for that reason. No
+chain ends on the first stage of a reset synchronizer. In scan shift the
+entry clock gates are open, the reset synchronizers are bypassed and both
+reset pins must be high.
 
 11. Approved cells
 ==================
 
 The foundry's automotive qualification covers only part of
-sky130_fd_sc_hd. The following cells are excluded:
+sky130_fd_sc_hd. ``scripts/approved_cells.py`` derives the approved views
+from the installed kit at build time and only removes cells. It applies the
+rules in the following table to every cell of the kit.
 
-* cells with four or more transistors of one type in series in the kit's
-  SPICE netlists (``nand4``, ``and4``, ``nor4``, ``a41o`` and the like),
-* delay cells (``dlygate``, ``dlymetal``, ``clkdlybuf``),
-* latches other than the integrated clock gates (``dlclkp`` and ``sdlclkp``
-  stay),
-* low-power-flow cells (``lpflow_``),
-* drive-1 AND-OR-INVERT and OR-AND-INVERT cells with more than one level
-  (``a211oi_1``, ``a31oi_1`` and the like).
+.. table:: Exclusion rules
 
-A script derives the approved views from the installed kit at build time and
-only removes cells. Every stage from synthesis to ECO uses those views. No
-excluded cell may appear in the final netlist, which includes the clock tree,
-hold repair and tie cells.
+   ==========  ==================================================================  =====
+   Rule        Cells removed                                                       Count
+   ==========  ==================================================================  =====
+   series4     four or more transistors of one type in series in the kit's SPICE   62
+               netlist. A chain starts at that type's supply rail and passes only
+               through internal nodes, which no gate and no port touch, after
+               parallel fingers are merged (``nand4``, ``and4``, ``a41o``)
+   delay       ``dlygate``, ``dlymetal``, ``clkdlybuf`` and other ``dly`` cells     14
+   latch       cells with a latch in Liberty, except the integrated clock gates    18
+               (``dlclkp`` and ``sdlclkp`` stay)
+   lpflow      low-power-flow cells (``lpflow_``)                                  34
+   aoi_oai     drive-1 AND-OR-INVERT and OR-AND-INVERT cells with more than two    15
+               groups or a group of more than two inputs (``a211oi_1``,
+               ``a31oi_1``, ``o311ai_1``), cross-checked against the output
+               stack depth
+   ==========  ==================================================================  =====
+
+Some cells fall under two rules, so the kit's 428 Liberty cells lose 137 and
+291 stay. The script writes the three corner Liberty files, the cell LEF and
+``removed_cells.tsv`` (cell and reason) under ``build/platform/``. It also
+writes run-time copies of the SRAM views, a LEF with an antenna gate area on
+every input pin and a Liberty without the 0.04 ns slew limit of the address
+and mask pins. Every stage from synthesis to ECO uses those views, and the
+flow also keeps repair off the two probe cells, which carry shapes on every
+layer. No excluded cell may appear in the final netlist, which includes the
+clock tree, hold repair and tie cells. ``scripts/check_cells.py`` fails on
+any such cell. It found none among the placed cells of run P5.
