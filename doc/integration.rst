@@ -26,30 +26,31 @@ respective clock.
 2. Outline
 ==========
 
-The block is an L, a 2:1 rectangle less its northeast quarter. The core
-corners, from the origin counterclockwise, are given in the following table.
-The die adds the core margin on every side, and the LEF view gives the exact
-polygon.
+The block is an L, a 2:1 rectangle less its northeast quarter. The die is
+sized from the synthesized area, so the LEF view gives the exact polygon.
+The die corners at ``SQ_ENTRIES`` = 24 (RTL 1552eb9), from the origin
+counterclockwise, are given in the following table. The core lies 10 um
+inside the die on every side.
 
-.. table:: Core corners
+.. table:: Die corners
 
    ======  ============  ============
    Corner  x (um)        y (um)
    ======  ============  ============
    1       0             0
-   2       2,960         0
-   3       2,960         740
-   4       1,480         740
-   5       1,480         1,480
-   6       0             1,480
+   2       3,060         0
+   3       3,060         765
+   4       1,530         765
+   5       1,530         1,530
+   6       0             1,530
    ======  ============  ============
 
-The notch (1,480 x 740 um at the northeast) holds the tag array of the data
+The notch (1,530 x 765 um at the northeast) holds the tag array of the data
 cache. The cache response pins lie on the notch's vertical inner edge and the
 drain pins on its horizontal inner edge, so the tag array and the cache's
-data path sit against them. If a flow step ever needs the bounding box in
-place of the polygon, the block keeps the notch clear with placement and
-routing blockages, and the LEF view then shows the notch as an obstruction.
+data path sit against them. The block's database also carries obstructions
+on met1 to met5 over the notch, because the global router plans on the
+bounding box.
 
 3. Clocks
 =========
@@ -80,9 +81,11 @@ clocks must run during a reset of either domain.
 4. Resets
 =========
 
-Each reset is active low, asserted asynchronously and released through a
-two-stage synchronizer on its own clock. The lengths are given in the
-following table.
+Each reset is active low and is sampled by a two-stage synchronizer on its
+own clock, so both assertion and release take effect on that clock's edges.
+A domain enters reset at the second rising edge of its clock at which its pin
+is seen low, so its outputs can still change for up to two cycles after the
+pin falls. The lengths are given in the following table.
 
 .. table:: Resets
 
@@ -103,20 +106,23 @@ held high during scan shift.
 =======
 
 The pins are placed by edge as given in the following table. The counts hold
-for ``SQ_ENTRIES`` of 24 to 32. The LEF view gives every pin's position.
+for ``SQ_ENTRIES`` of 24 to 32, and the positions are for the 24-entry die.
+The LEF view gives every pin's position.
 
 .. table:: Pin edges
 
    ===================================  ========================================  ======
-   Edge                                 Interfaces                                Pins
+   Edge                                 Interfaces, in order                      Pins
    ===================================  ========================================  ======
-   west, south to north                 ``flush_``, ``viol_``, ``cmt_``,          462
-                                        ``disp_``, ``sta_``, ``std_``,
-                                        ``ld0_``, ``ld1_``, ``cmp0_``, ``cmp1_``
-   notch vertical edge, lower part      ``dc0_``, ``dc1_``                        134
-   notch horizontal edge, western part  ``drn_``                                  112
-   south, x = 0 to 800 um               ``axil_``, ``reg_irq``, clocks, resets,   121
-                                        ``test_mode``, ``scan_enable``,
+   west, met3, south to north,          ``flush_``, ``cmt_``, ``disp_``,          463
+   y = 20 to 1,510 um                   ``sta_``, ``std_``, ``ld0_``, ``ld1_``,
+                                        ``cmp0_``, ``cmp1_``, ``viol_``
+   notch vertical edge, met3,           ``dc0_``, ``dc1_``                        134
+   y = 785 to 1,039 um
+   notch horizontal edge, met2,         ``drn_``                                  112
+   x = 1,550 to 3,040 um
+   south, met2, west to east,           ``axil_``, ``reg_irq``, clocks, resets,   121
+   x = 20 to 780 um                     ``test_mode``, ``scan_enable``,
                                         ``scan_in_N``, ``scan_out_N``
    ===================================  ========================================  ======
 
@@ -145,18 +151,21 @@ through the block from an input to an output.
 6. Power
 ========
 
-The block's supply pins are its met5 straps, VPWR and VGND, 3.2 um wide at a
-pitch of 100 um per net. They run horizontally and end on the outline. The
-chip must connect both ends of every strap, as the following table gives.
+The block's supply pins are its met5 straps on the nets ``VDD`` and ``VSS``,
+1.6 um wide at a pitch of 27.2 um per net, with the two nets 13.6 um apart.
+Inside the block they reach the cells' ``VPWR`` and ``VGND`` pins and the
+macros' ``vccd1`` and ``vssd1`` pins. The straps run horizontally and end on
+the outline. The chip must connect both ends of every strap, as the
+following table gives for the 24-entry die.
 
 .. table:: Supply feed points
 
    ==========================  ============================  ===================
    Straps                      Ends                          Length
    ==========================  ============================  ===================
-   y = 0 to 740 um             west edge and east edge       2,960 um
-   y = 740 to 1,480 um         west edge and notch edge      1,480 um
-                               (x = 1,480 um)
+   y = 10 to 755 um            west edge and east edge       about 3,040 um
+   y = 775 to 1,520 um         west edge and notch edge      about 1,510 um
+                               (x = 1,530 um)
    ==========================  ============================  ===================
 
 The northwest straps end against the notch, so the chip's grid must reach the
@@ -164,7 +173,7 @@ notch edge past the tag array. The block's static drop of 3% per rail is
 measured from the strap ends with 5 mW per macro added to the simulated
 power. The chip's own drop up to those ends adds to it and must be covered
 by the chip's share of the supply budget. The block draws an estimated
-50 mW, of which 30 mW is for the six macros.
+50 to 65 mW, of which 30 mW is for the six macros.
 
 7. Hand-off views
 =================
@@ -191,7 +200,7 @@ views is an estimate, and the sign-off report marks it as such.
 8. Test
 =======
 
-The block has full scan in eight chains of about 1,050 flops, stitched by
+The block has full scan in eight chains of about 1,010 flops, stitched by
 placement. The test ports and modes are given in the following table.
 
 .. table:: Test ports
@@ -231,12 +240,18 @@ given in the following table.
    5     ``ldN_sq_tail`` is the ``disp_sq_tail`` of the load's dispatch, and
          ``ldN_lq_index`` is the index allocated to it.
    6     A load is retired only after its DATA or DATA_ERROR completion, and
-         commit beats retire loads and commit stores in program order.
+         commit beats retire loads and commit stores in program order. A
+         beat that commits a store is taken only with ``cmt_store_ready``
+         high, and a beat that retires only loads needs ``cmt_ready`` alone,
+         so the core must not hold a load's retirement for a younger store.
    7     A load completed with status 1 to 4 is issued again, for status 1
          once the store has its data and for status 2 once the store has
          left the queue.
-   8     Every violation is answered with a flush at ``viol_lq_index`` and
-         ``viol_sq_tail``, because ``cmt_ready`` stays low until that flush.
+   8     A violation is answered with a flush at ``viol_lq_index`` and
+         ``viol_sq_tail``, because both commit readies stay low until that
+         flush. When a flush in the same or an earlier cycle has already
+         removed the named load, the core drops the violation and does not
+         answer it. It drops a completion of a removed load in the same way.
    9     A committed store is never flushed.
    10    Each reset is held low for at least its minimum length.
    ====  ======================================================================
@@ -250,7 +265,8 @@ The rules for the data cache are given in the following table.
    ====  ======================================================================
    1     The cache reads for a load in that load's L0 cycle and answers it
          exactly three cycles after the ``ldN_`` handshake, with
-         ``dcN_valid`` high and ``dcN_hit`` set or clear.
+         ``dcN_valid`` high and ``dcN_hit`` set or clear. A missing answer
+         counts as a miss, and an answer in any other cycle is ignored.
    2     A drain taken in cycle d is visible in the response to every load
          whose L0 is in cycle d + 2 or later.
    ====  ======================================================================
