@@ -11,9 +11,11 @@ Melodica-LSQ design review
 
 The plan was reviewed against the requirements before design work. Each
 finding was shown with a concrete failing case, and the plan was then fixed.
-DR-15 to DR-18 come from a second review of the fixed plan. The fixes are in
-the interface specification and the design specification, cited below by
-section title.
+DR-15 to DR-19 come from a second review of the fixed plan. DR-20 to DR-22
+are counterexamples that the protocol models found in the interface
+specification as first written (protocol models, section
+"Counterexamples"). The fixes are in the interface specification and the
+design specification, cited below by section title.
 
 The findings are given in the following table.
 
@@ -64,9 +66,9 @@ The findings are given in the following table.
        after ``sta_``, before S3 reported the violation. A commit one cycle
        after ``std_`` let the drain read a row on the edge of its write.
      - high
-     - A commit is taken only after the store's check has finished and its
-       write has landed, and rows are read only with data valid set
-       (interface, "Commit and flush").
+     - A beat that commits a store is taken only with ``cmt_store_ready``,
+       which waits for the store's check and write, and rows are read only
+       with data valid set (interface, "Commit and flush").
      - ``bench: order``, ``model: pipeline``
    * - DR-06
      - Turned macros could not join the met5 straps and their pins lay
@@ -121,10 +123,10 @@ The findings are given in the following table.
        check at 66% in 600 x 600 um, and the loop budget used optimistic
        delays.
      - medium
-     - Only the SQ and the searches form the tight region of about
-       430 x 430 um, and the budget uses library delays (specification,
-       "Macro placement", "Search loop").
-     - ``flow: placement``, ``sign-off: timing``
+     - The budget uses library delays, and the compare is split with
+       address bits 39:16 in L0. No placement region is set, and placement
+       is timing driven (specification, "Macro placement", "Search loop").
+     - ``flow: placement`` (run P5, -0.129 ns), ``sign-off: timing``
    * - DR-13
      - A load that took all its overlapping bytes from store B was flushed
        when the address of the older store A arrived, though it had not
@@ -154,8 +156,9 @@ The findings are given in the following table.
        together. The check had reported, so the beat was taken and the load
        retired with stale data before the core saw the violation.
      - high
-     - ``cmt_ready`` stays low from a violation until the flush that
-       removes the load (interface, "Commit and flush").
+     - ``cmt_ready`` and ``cmt_store_ready`` stay low from a violation
+       until the flush that removes the load (interface, "Commit and
+       flush").
      - ``bench: order``, ``model: pipeline``
    * - DR-17
      - With bare indices a flush from the oldest load of a full LQ freed
@@ -173,3 +176,46 @@ The findings are given in the following table.
      - A flush removes all of them, and may withdraw an offered ``cmpN_``
        or ``viol_`` from the next cycle on (interface, "Flush").
      - ``bench: flush``, ``bench: backpressure``, ``model: pipeline``
+   * - DR-19
+     - The core domain was reset alone just before a ``clk`` edge that was
+       not a ``reg_clk`` edge. Its flops and the synchronizer output fell at
+       once, because only the release was synchronized, and the registers
+       that feed the register domain could change between clock edges. The
+       register domain's copy of the core reset still said running, so it
+       could take a false ECC record or interrupt.
+     - medium
+     - Assertion is synchronized as well as release, so every register that
+       feeds the other domain changes only on a clock edge. The minimum
+       reset lengths include the added cycles (interface, "Resets").
+     - ``bench: reset_core``, ``bench: reset_both``, ``check-xprop``,
+       ``sign-off: crossings``
+   * - DR-20
+     - Store A forwarded a byte to load C, then drained and left the SQ,
+       and the older store B's address arrived last. Counted from the SQ
+       head, A's old index wrapped to the youngest age, so C was exempt and
+       retired with A's byte in place of B's.
+     - high
+     - The age of a forwarding record is counted back from the load's SQ
+       tail (interface, "Ordering check").
+     - ``model: messages``, ``model: pipeline``, ``model cases``,
+       ``bench: order``
+   * - DR-21
+     - A beat that retired only loads waited for the oldest uncommitted
+       store's check and data. Where that store's data comes from an
+       instruction that runs only at the head, the load and the store wait
+       for each other and the core stops.
+     - high
+     - ``cmt_ready`` keeps only the violation condition, and a second
+       registered ready, ``cmt_store_ready``, carries the store condition
+       for a beat that commits a store (interface, "Commit and flush").
+     - ``model: messages, serial``, ``model cases``, ``bench: order``
+   * - DR-22
+     - The core took a violation on load B, and a flush at an older point
+       removed B before the answer. The answering flush at B's index then
+       lay beyond the LQ tail, or removed an innocent load that had reused
+       the entry.
+     - medium
+     - The core drops a violation or completion of a load that a flush in
+       the same or an earlier cycle removed, and does not answer it
+       (interface, "Commit and flush").
+     - ``model: messages``, ``model cases``, ``bench: flush``
