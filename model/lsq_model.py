@@ -26,6 +26,7 @@ class Load:
     issue_delay: int = 1
     miss_count: int = 0
     response_low: bool = False
+    branch_flush: int = 0
     kind: int = LOAD
 
 
@@ -38,6 +39,7 @@ class Store:
     inject_high: int = 0
     address_delay: int = 1
     data_delay: int = 1
+    data_at_head: bool = False
     kind: int = STORE
 
 
@@ -183,6 +185,8 @@ def case_words(program, cache, result):
 
     Header: magic, instruction count, cache entry count, reserved. Then one
     address and data pair per cache entry, then four words per instruction.
+    Bit 16 of the timing word is a load's flush mode (two bits) or a store's
+    data-at-head flag.
     """
     words = [CASE_MAGIC, len(program), len(cache), 0]
     for address in sorted(cache):
@@ -194,11 +198,12 @@ def case_words(program, cache, result):
             load = result.loads[position]
             head = (LOAD << 60) | (item.miss_count << 56) | (int(item.response_low) << 55)
             head |= (item.mask << 40) | item.address
-            words += [head, load.data, load.error_bytes, item.issue_delay]
+            timing = item.issue_delay | (item.branch_flush << 16)
+            words += [head, load.data, load.error_bytes, timing]
         elif item.kind == STORE:
             store = result.stores[position]
             head = (STORE << 60) | (item.mask << 40) | item.address
-            timing = item.address_delay | (item.data_delay << 8)
+            timing = item.address_delay | (item.data_delay << 8) | (int(item.data_at_head) << 16)
             timing |= (store.low << 32) | (store.high << 34) | (int(store.drain_error) << 36)
             words += [head, item.data, (item.inject_high << 32) | item.inject_low, timing]
         else:
