@@ -133,11 +133,11 @@ twice) are given in the following table.
    Total                                                                          8,122   64,921
    ==========================  =================================================  ======  ======
 
-The flop count is close to the plan's 8,400, but the combinational logic is
-about twice the plan's 29,000 synthesized cells. The 48-entry compares and
-selects of the load queue and the order check, the drain's correction and
-queue, and the second store search account for most of the difference. Run P4,
-before the tie cells were split, placed 62,281 cells.
+The flop count is close to the plan's 8,400, but the cell count is more than
+twice the plan's 29,000 synthesized cells. The store searches, the load
+queue, the order check and the drain account for most of the difference,
+each at two to five times its estimate. Run P4, before the tie cells were
+split, placed 62,281 cells.
 
 Against the statement of work's 35,000 cells, ``SQ_ENTRIES`` is set to 24,
 the smallest accepted depth. The placed count at 24 entries has not been
@@ -174,8 +174,8 @@ table. The address is registered at the end of L0.
    L1     ``lsq_store_search`` compares address bits 15:3 with the entries
           that passed L0 and have their address valid, finds the youngest
           older store with a binary tree over the entries, checks that
-          this one store writes every overlapping byte and has valid data,
-          and registers the forward, merge or replay decision. This is the
+          the requested bytes come from that one store and that its data
+          is valid, and registers the forward, merge or replay decision. This is the
           one-cycle loop of section 8.2. The order check sees the load from
           the pipe registers.
    L2     The two pipes are granted bank B port 1, and the granted SQ index
@@ -213,7 +213,7 @@ following table.
    =====  ======================  ==============================================
    Stage  Unit                    Work
    =====  ======================  ==============================================
-   S0     ``lsq_control``         ``sta_`` handshake, address registered
+   S0     ``lsq_order_check``     ``sta_`` handshake, address registered
    S1     ``lsq_order_check``     compare with every LQ entry and with the
                                   loads in L1 and L2, SQ address written at
                                   the end of the cycle
