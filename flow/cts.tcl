@@ -1,0 +1,317 @@
+# ==============================================================================
+# cts.tcl : clock trees, setup and hold repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage $flow_build/3_3_detail_place.odb flow {slow fast}
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $flow_build/reports
+file mkdir $reports
+
+set clock_buffers [lmap drive {4 8 16} { set _ sky130_fd_sc_hd__clkbuf_$drive }]
+
+proc clock_buffer {inst} {
+  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+
+proc clock_gate {inst} {
+  return [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder puts macro clock pins on a tree of their own and clocks
+# them far ahead of the flops. The SRAM pins are taken off the clock net here
+# and given a buffer on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# The root nets keep the default rule, because the tree's non-default rule
+# stops later repair and global routing (ODB-0445, GRT-0183). Small leaf
+# clusters keep the slew at the flops low at the slow corner.
+clock_tree_synthesis \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 50 \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# The tree's root sits at the centre of its sinks, and the port's driving
+# cell (buf_4) cannot drive the wire to it: 1.3 ns of slew at the pin. A
+# clkbuf_16 beside each clock pin takes that wire.
+foreach port {clk reg_clk} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -buffer_name ${port}_root -net_name ${port}_root \
+    -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMax]) / $dbu + 12.0}]]
+}
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM buffers
+# ------------------------------------------------------------------------------
+
+# Port at the root of a clock net, or nothing when a clock gate lies between
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![clock_buffer $driver]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Leaf buffers of core_clk drive flop clock pins with no gate above them
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![clock_buffer $inst]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *df* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops && [ungated_root [[$inst findITerm A] getNet]] eq "clk"} { lappend leaf_buffers $inst }
+}
+puts "cts: [llength $leaf_buffers] ungated leaf buffers on core_clk"
+
+# Each SRAM clock pin gets a clkbuf_8 beside it, driven from the parent net of
+# the nearest leaf buffer, so that the macro sees the flops' insertion delay.
+# The buffer sits 12 um off the macro edge, outside its hard halo.
+set index 0
+foreach iterm $sram_clock_pins {
+  lassign [pin_center $iterm] x y
+  set best ""
+  set best_distance 1e30
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set macro [[$iterm getInst] getBBox]
+  set offset [expr {12 * $dbu}]
+  set by [expr {$y <= ([$macro yMin] + [$macro yMax]) / 2 ? [$macro yMin] - $offset : [$macro yMax] + $offset}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $by
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s from %s, %.0f um from its leaf buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[[$best findITerm A] getNet] getName] [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Balance between branches
+# ------------------------------------------------------------------------------
+
+# The tree builder clocks the 80 clock gates from a tree of their own, which
+# it does not balance against the flops' tree, and reg_clk's few hundred
+# flops get a much shorter tree than core_clk's eight thousand. Each branch
+# is brought to the latest one's mean insertion delay at the slow corner by
+# clock buffers in series at its root, because the three are timed together.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Registers of one branch: core_clk with no gate, core_clk behind a gate, reg_clk
+proc branch_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set gated 0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "reg_clk"} { return register }
+      return [expr {$gated ? "gated" : "ungated"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[clock_gate $driver]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+set branch_pins [dict create ungated {} gated {} register {}]
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__s(e?)df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]} continue
+  set branch [branch_of $inst]
+  if {$branch ne ""} { dict lappend branch_pins $branch [get_pins [$inst getName]/CLK] }
+}
+
+proc mean_latency {branch} {
+  global branch_pins slow_corner
+  set total 0.0
+  set pins [dict get $branch_pins $branch]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# Input pins below the port's root buffer that lead to the branch. The tree
+# builder names the flops' tree clk_regs.
+proc branch_roots {branch} {
+  global block
+  set port [$block findBTerm [expr {$branch eq "register" ? "reg_clk" : "clk"}]]
+  set root [[lindex [[$port getNet] getITerms] 0] getInst]
+  set pins {}
+  set location {}
+  foreach iterm [[output_net $root] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set below [output_net [$iterm getInst]]
+    set flops_tree [expr {$below ne "NULL" && [string match *clk_regs* [$below getName]]}]
+    if {$branch eq "register" || ($branch eq "ungated") == $flops_tree} {
+      lappend pins $iterm
+      set location [[$iterm getInst] getLocation]
+    }
+  }
+  if {![llength $pins]} { error "cts: no root pin for the $branch branch" }
+  return [list $pins $location]
+}
+
+proc delay_branch {branch target} {
+  global block
+  lassign [branch_roots $branch] loads location
+  lassign $location x y
+  set names [lmap iterm $loads {
+    string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  puts "cts: $branch branch starts at $names"
+  set latency [mean_latency $branch]
+  for {set step 0} {$latency < $target && $step < 24} {incr step} {
+    set before $latency
+    set buffer_name ${branch}_delay_$step
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $names] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                      [expr {double($y) / [$block getDbUnitsPerMicron] - 3.0 * ($step + 1)}]]
+    estimate_parasitics -placement
+    set latency [mean_latency $branch]
+    # keep the chain length whose mean lies nearer the target
+    if {$latency > $target && $latency - $target > $target - $before} {
+      set buffer ""
+      foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+      }
+      set output [[$buffer findITerm X] getNet]
+      set input  [[$buffer findITerm A] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      set latency [mean_latency $branch]
+      break
+    }
+  }
+  puts [format "cts: %-8s branch %2d delay buffers, mean insertion delay %.3f ns for %.3f ns" \
+    $branch $step $latency $target]
+}
+
+foreach branch {ungated gated register} {
+  puts [format "cts: %-8s branch %5d flops, mean insertion delay %.3f ns" \
+    $branch [llength [dict get $branch_pins $branch]] [mean_latency $branch]]
+}
+set core_branches [lsort -real -index 1 [list \
+  [list ungated [mean_latency ungated]] [list gated [mean_latency gated]]]]
+lassign [lindex $core_branches 1] late_branch target
+delay_branch [lindex $core_branches 0 0] $target
+delay_branch register $target
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the SDC is read again
+source $func_sdc
+unset_case_analysis [get_ports {test_mode scan_enable}]
+estimate_parasitics -placement
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_corners cts_tree
+
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+estimate_parasitics -placement
+
+set cell_area_before [rsz::design_area]
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
+set hold_area [expr {[rsz::design_area] - $cell_area_before}]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+foreach branch {ungated gated register} {
+  puts [format "cts: %-8s branch mean insertion delay %.3f ns" $branch [mean_latency $branch]]
+}
+report_clock_skew
+report_corners cts
+puts [format "cts: hold repair added %.0f um2" [expr {$hold_area * 1e12}]]
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
+  > $reports/cts_paths.rpt
+
+save_stage 4_1_cts
