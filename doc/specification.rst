@@ -612,7 +612,10 @@ work gives none.
 Placed slack at the slow corner must be no worse than -0.63 ns (5% of the
 period) before routing starts. Run P4 reached -0.368 ns and run P5
 -0.129 ns (TNS -0.300 ns, nine endpoints), so the milestone is met at 32
-entries. Hold buffers stay under 8% of the cell area, which is about
+entries. The placement of RTL 1552eb9 at 24 entries ended detailed
+placement at +0.02 ns by the stage's own estimate, after repair had fixed
+one path to ``cmt_store_ready`` (-0.604 ns before repair). Its placed
+report has not been written yet. Hold buffers stay under 8% of the cell area, which is about
 43,300 um2 at the 541,791 um2 of run P5. No delay cell is approved, so hold
 is repaired with buffers only.
 

@@ -1,0 +1,393 @@
+.. ==========================================================================
+.. verification.rst : verification plan and status of lsq
+.. ==========================================================================
+
+===============================
+Melodica-LSQ verification plan
+===============================
+
+1. Approach
+===========
+
+The block is verified against the interface specification, which binds. A
+Python reference model gives the program-order outcome of every test case. A
+self-checking testbench, written from the interface specification without
+reference to the RTL, drives ``lsq`` through models of the core and of the
+data cache and checks every output in every cycle. Two Murphi models check
+the ordering and replay rules at the smallest size at which requests
+collide. The sign-off command judges the testbench, its line and branch
+coverage and its mutants, and the project's own scripts cover the targets
+that the command does not measure.
+
+The parts and the commands that run them are given in the following table.
+
+.. table:: Verification parts
+
+   =========================  ==============================  ==================
+   Part                       Command                         Runs in
+   =========================  ==============================  ==================
+   case files from the        ``tests/cases/generate.py``     by hand, files are
+   reference model                                            committed
+   testbench, twelve runs     ``make bench``                  CI, through
+                                                              ``make function``
+   protocol models            ``make model``,                 by hand
+                              ``make -C model cases``
+   function checks of the     ``make function``               CI
+   sign-off command
+   own checks                 ``make check-scan`` and four    ``make signoff``
+                              more (section 6)
+   flow checks to global      ``make ci-flow``,               CI
+   placement                  ``make ci-early``
+   =========================  ==============================  ==================
+
+Figures below name the commit or run that they come from. The testbench
+figures come from commit e33db13, which holds RTL 1552eb9 at
+``SQ_ENTRIES`` = 24.
+
+2. Reference model
+==================
+
+``model/lsq_model.py`` executes a program in program order. A program is a
+list of dispatch groups of up to two loads and one store over a small pool
+of doubleword addresses, so that requests collide, together with the initial
+cache contents, error injections and the run's barriers. The model gives
+each load's bytes (from the youngest older store per byte, else from the
+cache at that point), the exact drain sequence (address, mask and data) and
+the ECC outcome of every injected error, with the (39,32) Hsiao code of the
+interface specification.
+
+``tests/cases/generate.py`` builds one program per run with a fixed seed and
+writes it, with the model's results, to ``tests/cases/NAME.hex``. Each case
+file states that it is generated and by what. The testbench reads the case
+file with ``$readmemh`` and compares every retired load and every drain with
+it. The generator assumes 24 SQ entries, which is the design's default.
+
+3. Testbench
+============
+
+3.1 Structure
+-------------
+
+``tb/lsq_tb.sv`` instantiates ``lsq`` as ``dut`` with its default
+parameters. It drives ``clk`` at the period given by ``+period_ns`` (12.66 ns)
+and ``reg_clk`` at twice that period, with rising edges aligned. The core
+model dispatches, issues store addresses, store data and loads out of order
+within the rules, issues replayed loads again, answers a violation with the
+flush that the interface specification gives, drops answers to removed
+loads, and retires in order. The cache model answers each load exactly in
+L3, hit or miss as the run asks, and takes drains with optional
+backpressure. Protocol and cycle checks run on every output in every cycle:
+held valids, readies low in reset, completion latency, zero bytes outside
+the mask, one completion per load, the violation and commit ready rules,
+drain order and latency, and ready recovery after reset.
+
+A run ends with ``BENCH PASS`` as its last line. It fails on the first
+check that fails, on a watchdog of 3,000 cycles without progress, and on
+``coverage: ...`` when a directed case that the run requires did not take
+place, so a case that is no longer reached is never a silent pass.
+
+3.2 Runs
+--------
+
+The bench has twelve runs, selected by ``+test=NAME`` and ``+seed=N``. Their
+contents are given in the following table.
+
+.. table:: Testbench runs
+
+   ====================  ===========================================================
+   Run                   Covers
+   ====================  ===========================================================
+   ``workload``          sustained traffic with every source offering and the cache
+                         hitting and accepting, 10% of loads forwarded or merged
+                         from stores written at least two cycles earlier, and the
+                         three throughput figures
+   ``forward``           forward and merge, each replay cause, a missing ``dcN_``
+                         answer and a stray answer in the following cycle, a fully
+                         forwarded load whose answer misses, one read shared by
+                         both pipes, bank conflicts, loads in the two cycles after
+                         a drain
+   ``order``             violations, the exemption of a load that forwarded from a
+                         younger store, a held violation replaced and dropped under
+                         ``viol_`` backpressure, commit right after ``sta_`` and
+                         ``std_``, a check meeting a commit beat, a check after the
+                         forwarding store drained, a load-only beat ahead of a store
+                         whose data waits for it
+   ``flush``             flush of a load in L0 to L5 and in the completion buffer,
+                         of a store in S0 to S3 and D0 to D2, withdrawal of an
+                         offered completion and of a held violation, full queues
+                         flushed from the oldest entry and at their tails, pointer
+                         wraps, an older flush in and after a violation handshake,
+                         a load whose SQ tail equals the SQ head with a full and an
+                         empty SQ
+   ``backpressure``      random backpressure on ``cmpN_``, ``viol_`` and ``drn_``,
+                         with replays every few cycles
+   ``ecc``               single and double errors injected through the registers,
+                         corrected data on drain and forward, DATA_ERROR,
+                         ``drn_error``, counts, LAST_ERROR, both interrupts, and a
+                         sweep of the order check over every LQ entry and byte lane
+   ``axil``              reset values, read-write and read-only registers, byte
+                         strobes, unaligned and unmapped addresses, a read and a
+                         write of one register together, channels in either order
+                         with response backpressure
+   ``reset_core``        sixteen core-domain resets at the minimum length in
+                         mid-traffic, swept over the cycles of a transfer between
+                         the clocks, with the first access after each release
+   ``reset_reg``         the same for the register domain
+   ``reset_both``        the same for both resets together
+   ``random`` (seeds 1   every setting of the core and cache models at random
+   and 2)
+   ====================  ===========================================================
+
+3.3 How to run
+--------------
+
+``make bench`` builds the testbench with Verilator (``tb/run.sh``, on
+``THREADS`` threads, in ``build/bench/``) and runs all twelve runs, or the
+runs given as arguments to ``tb/run.sh``. It prints one line per run with
+its verdict and its ``FIGURE`` lines, and fails if any run fails. The
+sign-off command builds and runs the same twelve runs from ``design.json``
+in its bench check.
+
+3.4 Results
+-----------
+
+All twelve runs passed on commit e33db13, in 5.2 s of simulation on one
+thread. Their sizes are given in the following table.
+
+.. table:: Testbench results, commit e33db13
+
+   ====================  ============  ============  =========
+   Run                   Instructions  Cycles        Result
+   ====================  ============  ============  =========
+   ``workload``          12,000        4,050         pass
+   ``forward``           7,090         12,224        pass
+   ``order``             3,524         12,192        pass
+   ``flush``             7,264         17,605        pass
+   ``backpressure``      7,000         13,672        pass
+   ``ecc``               2,540         19,116        pass
+   ``axil``              0             1,263         pass
+   ``reset_core``        5,001         3,321         pass
+   ``reset_reg``         5,001         3,211         pass
+   ``reset_both``        5,001         4,323         pass
+   ``random``, seed 1    9,001         19,803        pass
+   ``random``, seed 2    9,002         27,463        pass
+   ====================  ============  ============  =========
+
+The reset runs retire fewer instructions than they dispatch, because every
+reset of the core domain empties the queues. The throughput figures of the
+``workload`` run, counted over cycles 214 to 3,979 after the queues fill,
+are given in the following table. In that window 10.5% of the searches
+forwarded or merged.
+
+.. table:: Throughput, ``workload`` run, commit e33db13
+
+   ====================  ==========  ============
+   Figure                Measured    Requirement
+   ====================  ==========  ============
+   ``loads_per_cycle``   1.991       1.95
+   ``stores_per_cycle``  0.995       0.98
+   ``drains_per_cycle``  0.995       0.98
+   ====================  ==========  ============
+
+Loads count only when they complete with data. The throughput claim holds
+at a forwarding share of 10% (specification, section 9).
+
+3.5 Directed cases of the design review
+---------------------------------------
+
+The later findings of the design review each have a directed case inside one
+of the twelve runs, which fails with ``coverage: ...`` if the case is not
+reached. The cases and how often each was reached on commit e33db13 are
+given in the following table.
+
+.. table:: Directed cases, commit e33db13
+
+   ======  ==============  ====================================================
+   Review  Run             Reached
+   ======  ==============  ====================================================
+   DR-15   ``forward``     87 stray ``dcN_`` answers after an L3 without one,
+                           206 fully forwarded loads whose answer missed
+   DR-16   ``order``       78 store checks that found a load offered for
+                           retirement with the store
+   DR-17   ``flush``       2 full LQs flushed from the oldest load at its
+                           violation, 9 and 420 searches with the load's SQ
+                           tail at the SQ head (full and empty SQ)
+   DR-18   ``flush``       flushes of buffered completions behind L5, and of
+                           an offered completion and a held violation
+   DR-19   ``reset_core``  16 core resets alone, half during an injection
+                           request and half during a count update, with
+                           ``reg_irq`` low throughout
+   DR-20   ``order``       31 checks after the forwarding store drained, 4 of
+                           them with its entry allocated again
+   DR-21   ``order``       8 load-only beats ahead of a store whose data waits
+                           for them
+   DR-22   ``flush``       12 older flushes in and 12 after a violation
+                           handshake
+   ======  ==============  ====================================================
+
+4. Protocol models
+==================
+
+The message model and the cycle-level pipeline model, their sizes, run times
+and omissions are described in the protocol models document. ``make model``
+runs the three passing runs, and ``make -C model cases`` sets each corrected
+rule back to its first wording and fails unless the model finds the
+counterexample again. Each counterexample is also a directed case of the
+testbench (design review, DR-20 to DR-22).
+
+``make model`` passed on two threads on the model files of commit 81e4824,
+with the state counts and times given in the protocol models document,
+section "Size and run time", and each of the four case runs on two threads
+stopped on its counterexample. On commit e33db13, ``make -C model cases
+THREADS=1`` found the three counterexamples of the message model, but the
+pipeline model's case reached no counterexample before the five-minute
+limit, so the target failed on one thread. ``make model`` was not run on
+that commit. Neither target is part of CI, because the pipeline model alone
+takes about four minutes on two threads.
+
+5. Sign-off function checks
+===========================
+
+``make function`` runs ``signoff run signoff/lsq.toml --only
+lock,design,bench,mutants``. The design check reads ``design.json`` and the
+rules of the testbench (at most twelve runs, no parameter override, no access
+inside the design, no DPI and no file writes). The bench check runs the
+twelve runs on the RTL and reports their ``FIGURE`` lines, which the goals
+check of a full run holds to the throughput goals of the sign-off limits. The mutants check plants faults in the RTL and
+counts the ones that some run catches, over all logic and over control
+logic. Coverage of lines and branches joins CI at RTL freeze, and
+``make signoff`` runs it with every other check, including the testbench on
+the netlists.
+
+A run of the design, bench, coverage and mutants checks on commit e33db13
+gave the figures in the following table.
+
+.. table:: Function checks, commit e33db13
+
+   ==========================  ==========  ==========
+   Figure                      Measured    Bar
+   ==========================  ==========  ==========
+   lines covered               100%        90%
+                               (701/701)
+   branches covered            98.9%       90%
+                               (259/262)
+   mutants caught, all         93.3%       85%
+                               (28/30)
+   mutants caught, control     100%        70%
+                               (20/20)
+   ==========================  ==========  ==========
+
+All four checks passed, and the bench check gave the throughput figures of
+section 3.4. Two mutants survive: the LQ flush range inverted, and one bit
+of ``drn_addr`` inverted in the drain's output register. The three uncovered
+branches are two branches of the ECC log and the test-mode branch of the
+reset synchronizer, which no functional run reaches. On commit 2b1ef07,
+before the directed cases of section 3.5, the same run caught only 25 of 30
+mutants and failed. The lock check was not part of either run.
+
+6. Own checks
+=============
+
+The project's own scripts cover the targets that the sign-off command does
+not measure. ``scripts/checks.mk`` holds their make targets, and
+``make signoff`` runs every one of them after the command, whatever its
+verdict. Each prints its figures as ``FIGURE`` lines and a ``PASS`` or
+``FAIL`` line, and fails when its input is missing. Each is shown to fail
+once on a damaged copy, by a fault entry of the sign-off configuration or a
+``-catches`` target. The checks are given in the following table.
+
+.. table:: Own checks
+
+   ========================  ====================================================  ===========
+   Target                    Check                                                 Input
+   ========================  ====================================================  ===========
+   ``check-scan``            shifts a pattern through all eight chains at 40 ns    final
+                             with ``test_mode`` and ``scan_enable`` high, in       netlist
+                             Verilator on the kit's cell models, and fails on
+                             any mismatch or on a chain length that differs
+                             from the flow's chain table
+   ``check-xprop``           four-state RTL simulation in Icarus, in which no      RTL
+                             valid, ready, interrupt or scan output is unknown
+                             once its domain's reset has acted, through idle
+                             cycles and a few transfers
+   ``check-hold-share``      area of the buffers that hold repair inserted         final
+                             (named ``holdN``) over the cell area, under 8%        database
+   ``check-utilization``     cells, taps and macros over the L-shaped core         final
+                                                                                   database
+   ``check-cells-final``     no excluded cell in the final netlist, clock tree,    final
+                             hold and tie cells included                           netlist
+   ``check-cells-catches``   ``check_cells.py`` fails on a netlist with one cell   test
+                             of each excluded kind                                 netlist
+   ========================  ====================================================  ===========
+
+The SDCs set no slew limit on clock paths, so there is no clock slew check of
+the project's own.
+
+The results so far are given in the following table. The final database
+and netlist do not exist yet, so the checks that read them have not run.
+
+.. table:: Own check results
+
+   ========================  ==============================  ===================================
+   Target                    Input                           Result
+   ========================  ==============================  ===================================
+   ``check-scan``            placed netlist of run P5        pass, 8 chains, 8,122 flops, 1,010
+                                                             to 1,016 a chain, 0 mismatches
+                                                             in 8,174 bits
+   ``check-xprop``           RTL 1552eb9                     pass, 0 unknown outputs over 978
+                                                             core cycles and 14 transfers
+   ``check-cells`` script    placed netlist of run P5        pass, 94,982 kit instances, 0
+                                                             excluded
+   ``check-hold-share``      final database                  not run
+   ``check-utilization``     final database                  not run
+   ``check-cells-final``     final netlist                   not run
+   ========================  ==============================  ===================================
+
+7. Continuous integration
+=========================
+
+``.ci/run`` is the CI entry point. It fails if one of ``signoff``,
+``yosys``, ``openroad``, ``verilator``, ``iverilog``, ``python3`` or
+``make`` is missing, and then runs ``make ci THREADS=8``. That target runs
+``make function``, then ``make ci-flow`` and ``make ci-early``.
+``ci-flow`` shows that the excluded-cell check catches a bad netlist,
+synthesizes on the approved views, checks the synthesized netlist for
+excluded cells, places the design through global placement, fails on an
+unconstrained endpoint, an SDC name that matches nothing, an open supply or
+an illegal placement, holds the placed design to the floorplan and scan
+targets, and shows that check failing on a copy with one macro turned and
+one pin moved. ``ci-early`` runs ``signoff run --early`` on the placed
+database.
+
+Placement runs P4 and P5 ran the same flow stages as ``ci-flow`` on RTL
+71a3f1d, but the ``ci`` target as a whole, with ``ci-early``, has not been
+run on the current commit, and its time against the 20-minute aim is not
+measured.
+
+8. Not run
+==========
+
+The items in the following table have not been run on the design as it
+stands.
+
+.. table:: Open verification items
+
+   ==========================================  ==========================================
+   Item                                        State
+   ==========================================  ==========================================
+   ``make ci`` as a whole                      not run on the current commit
+   two surviving mutants                       no case catches them yet (section 5)
+   ``make -C model cases`` on one thread       the pipeline case times out (section 4)
+   testbench on the synthesized and final      not run, no final netlist yet
+   netlists
+   ``check-hold-share``,                       not run, no final database yet
+   ``check-utilization``,
+   ``check-cells-final``
+   ``check-scan`` on the final netlist         not run, placed netlist of run P5 only
+   placed report at ``SQ_ENTRIES`` = 24        not written yet, so no measured cell
+                                               count at 24 entries
+   sign-off timing, crossings, equivalence,    not run, they need the routed design
+   IR drop, DRC and LVS
+   protocol models on the current commit       last run on the model files of commit
+                                               81e4824
+   ==========================================  ==========================================
