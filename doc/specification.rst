@@ -623,9 +623,9 @@ is repaired with buffers only.
 ---------------
 
 Each mode has its own SDC, arranged by clock and interface. Both read the
-sign-off command's helper for budgets at the mean clock arrival, and both
-switch to propagated clocks once the clock tree is built. Their contents are
-given in the following table.
+sign-off command's SDC procedures for budgets at the mean clock arrival,
+and both switch to propagated clocks once the clock tree is built. Their
+contents are given in the following table.
 
 .. table:: Constraints by mode
 
