@@ -19,7 +19,7 @@ The source of a transfer holds valid and payload until the handshake, except
 where this document allows a withdrawal (section 5.5). A ready may rise and fall
 without a transfer.
 
-The design parameter ``SQ_ENTRIES`` (24 to 40, default 32) sets the store
+The design parameter ``SQ_ENTRIES`` (24 to 40, default 24) sets the store
 queue depth. The load queue always has 48 entries. Queue indices at the ports
 carry a wrap bit above the entry number, as the following table shows.
 
@@ -277,7 +277,7 @@ accepts a load every cycle.
    ====================  ====  ====================  ==========================================
 
 The core answers a violation with a flush at ``viol_lq_index`` and
-``viol_sq_tail``, which removes the load and everything younger. One
+``viol_sq_tail`` (unless a flush has already removed that load, section 3.5), which removes the load and everything younger. One
 violation is held, and it stays held after its handshake until a flush
 removes its load. A later check that finds an older load replaces it and is
 offered again, and one that finds the same or a younger load is dropped.
