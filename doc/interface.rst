@@ -277,7 +277,8 @@ accepts a load every cycle.
    ====================  ====  ====================  ==========================================
 
 The core answers a violation with a flush at ``viol_lq_index`` and
-``viol_sq_tail`` (unless a flush has already removed that load, section 3.5), which removes the load and everything younger. One
+``viol_sq_tail``, which removes the load and everything younger, unless a
+flush has already removed that load (section 3.5). One
 violation is held, and it stays held after its handshake until a flush
 removes its load. A later check that finds an older load replaces it and is
 offered again, and one that finds the same or a younger load is dropped.
