@@ -29,7 +29,8 @@ STAGE = FLOW_BUILD=$(abspath $(FLOW_BUILD)) THREADS=$(THREADS) \
 
 .PHONY: all approved synth floorplan place ci-flow clean \
         check-cells check-cells-catches check-place check-floorplan check-floorplan-catches \
-        macros pins pdn tapcell scan global-place repair detail-place report
+        macros pins pdn tapcell scan global-place repair detail-place report cts \
+        global-route detail-route eco final views
 
 all: place
 
@@ -87,6 +88,10 @@ $(FLOW_BUILD)/2_6_scan.odb:      flow/scan.tcl         $(FLOW_BUILD)/2_5_tapcell
 $(FLOW_BUILD)/3_1_global_place.odb: flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/2_6_scan.odb
 $(FLOW_BUILD)/3_2_repair.odb:    flow/repair.tcl       $(FLOW_BUILD)/3_1_global_place.odb
 $(FLOW_BUILD)/3_3_detail_place.odb: flow/detail_place.tcl $(FLOW_BUILD)/3_2_repair.odb
+$(FLOW_BUILD)/4_1_cts.odb:       flow/cts.tcl          $(FLOW_BUILD)/3_3_detail_place.odb
+$(FLOW_BUILD)/5_1_global_route.odb: flow/global_route.tcl $(FLOW_BUILD)/4_1_cts.odb
+$(FLOW_BUILD)/5_2_detail_route.odb: flow/detail_route.tcl $(FLOW_BUILD)/5_1_global_route.odb
+$(FLOW_BUILD)/5_3_eco.odb:       flow/eco.tcl flow/extract.tcl $(FLOW_BUILD)/5_2_detail_route.odb
 
 $(FLOW_BUILD)/%.odb:
 	mkdir -p $(FLOW_BUILD)/logs
@@ -103,6 +108,44 @@ global-place: $(FLOW_BUILD)/3_1_global_place.odb
 repair:       $(FLOW_BUILD)/3_2_repair.odb
 detail-place: $(FLOW_BUILD)/3_3_detail_place.odb
 place:        detail-place report
+cts:          $(FLOW_BUILD)/4_1_cts.odb
+global-route: $(FLOW_BUILD)/5_1_global_route.odb
+detail-route: $(FLOW_BUILD)/5_2_detail_route.odb
+eco:          $(FLOW_BUILD)/5_3_eco.odb
+final:        $(FLOW_BUILD)/6_final.odb
+
+# ------------------------------------------------------------------------------
+# Final database, GDS and hand-off views
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v &: flow/final.tcl flow/stream.py \
+    flow/extract.tcl flow/picture.py $(FLOW_BUILD)/5_3_eco.odb
+	mkdir -p $(FLOW_BUILD)/logs
+	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
+	test -f $(FLOW_BUILD)/6_final.gds
+
+VIEWS        := build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES   := func scan_shift
+
+# Each Liberty view comes from a session with one corner loaded, and from a
+# copy of the functional SDC without set_driving_cell, whose cell would
+# otherwise be counted into every arc
+views: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+	mkdir -p $(VIEWS) $(FLOW_BUILD)/views
+	sed '/^set_driving_cell/d' constraints/lsq_func.sdc > $(FLOW_BUILD)/views/lsq_func_undriven.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(FLOW_BUILD))/views/lsq_func_undriven.sdc VIEWS=$(abspath $(VIEWS)) \
+	    ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$$corner.log || exit 1; \
+	  cp $(FLOW_BUILD)/spef/6_final/$$corner.spef $(VIEWS)/lsq_$$corner.spef; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  VIEW_CORNER=ss_100C_1v60 VIEW_MODE=$$mode VIEW_SDC=$(abspath constraints/lsq_$$mode.sdc) VIEWS=$(abspath $(VIEWS)) \
+	    ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$$mode.log || exit 1; \
+	done
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/lsq.gds
+	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/lsq.v
+	ls -l $(VIEWS)
 
 report: $(FLOW_BUILD)/3_3_detail_place.odb flow/report.tcl $(APPROVED)
 	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/report.log
@@ -156,6 +199,30 @@ ci: function ci-flow ci-early
 # ------------------------------------------------------------------------------
 # Sign-off (signoff)
 # ------------------------------------------------------------------------------
+
+.PHONY: signoff ci-early power-sources
+
+# The project's own checks, run after the command whatever its verdict
+OWN_CHECKS ?= check-scan check-xprop check-hold-share check-utilization check-cells-final
+
+SIGNOFF_OUT ?= build/signoff/lsq
+
+# The command's verdict and every own check decide the exit status together
+signoff: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/lsq.toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Rewrites the feed points in signoff/lsq.toml from the power grid stage
+power-sources: $(FLOW_BUILD)/2_4_pdn.odb flow/power_sources.tcl
+	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/power_sources.tcl
+
+# Constraints and taps of the placed block, whose scan chains are stitched
+ci-early: $(FLOW_BUILD)/3_1_global_place.odb
+	signoff run signoff/lsq.toml --early $(FLOW_BUILD)/3_1_global_place.odb --out build/signoff/early
 
 # ------------------------------------------------------------------------------
 # Housekeeping
