@@ -1,0 +1,124 @@
+# ==============================================================================
+# eco.tcl : last setup, hold, slew and antenna repair on the routed block
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage $flow_build/5_2_detail_route.odb flow {slow fast}
+
+set block   [ord::get_db_block]
+set reports $flow_build/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Misses on extracted parasitics
+# ------------------------------------------------------------------------------
+
+exec env EXTRACT_STAGE=5_2_detail_route [info nameofexecutable] -exit -no_init \
+  -threads [thread_count] $lsq_root/flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $flow_build/spef/5_2_detail_route/$corner.spef
+}
+source $func_sdc
+unset_case_analysis [get_ports {test_mode scan_enable}]
+
+report_corners eco_before
+
+proc misses {} {
+  set count 0
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      if {[sta::worst_slack_scene $scene $side] < 0} { incr count }
+    }
+  }
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set antennas [check_antennas]
+  puts "eco: $count failing corner checks, $slew slew, $capacitance capacitance, $antennas antenna nets"
+  return [expr {$count + $slew + $capacitance + $antennas}]
+}
+
+if {[misses] == 0} {
+  puts "eco: nothing to repair"
+  file copy -force $flow_build/5_2_detail_route.odb $flow_build/5_3_eco.odb
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+remove_fillers
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+
+# Only new and resized cells move in legalisation
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend touched $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets on a new, resized or moved cell lose their wires and are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+  if {!$moved} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $touched] new or resized cells, [dict size $nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+set route_args [list \
+  -droute_end_iter 40 \
+  -output_drc $reports/eco_drc.rpt \
+  -verbose 1]
+
+detailed_route {*}$route_args
+for {set round 0} {$round < 3} {incr round} {
+  if {![check_antennas -report_file $reports/eco_antennas.rpt]} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route {*}$route_args
+}
+
+set markers [drt::detailed_route_num_drvs]
+if {$markers > 0} { error "eco: $markers routing violations left" }
+
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+
+save_stage 5_3_eco
