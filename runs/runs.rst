@@ -1,0 +1,36 @@
+.. ==========================================================================
+.. runs.rst : table of flow runs of lsq
+.. ==========================================================================
+
+==============
+Runs of lsq
+==============
+
+Every flow run that reached a stage is listed in the following table. Slack
+is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, as the flow's own
+reports give it (placement parasitics to detailed placement, global-route
+parasitics at global route). Cells count standard cells without taps and
+fill. Records of the runs that decided something are linked in the last
+column.
+
+=====  ========  ====  ==================  ========  =========  ========  ========  =====  =======  ==========  ===========================
+Run    RTL       SQ    Stage reached       WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Cells    Cell area   Record
+                                                                WNS (ns)                            (um2)
+=====  ========  ====  ==================  ========  =========  ========  ========  =====  =======  ==========  ===========================
+P1     3f9d27b   32    detail placement    -5.013    -2,897.5   n/a       n/a       n/a    59,038   520,473     p1_first_placement.rst
+P2     3f9d27b   32    detail placement    -4.127    -2,885.5   n/a       n/a       n/a    n/a      n/a         p1_first_placement.rst
+P3     cde9f88   32    detail placement    -0.567    -0.567     n/a       n/a       n/a    61,944   528,635     p1_first_placement.rst
+P4     (tree)    32    detail placement    -0.368    -0.368     n/a       n/a       n/a    62,281   531,118     p1_first_placement.rst
+P5     71a3f1d   32    detail placement    -0.129    -0.300     n/a       n/a       n/a    64,921   541,791     p5_tie_cells.rst
+C1     3c757a6   32    clock tree          -0.413    -0.413     +0.095    n/a       n/a    n/a      n/a         c2_clock_balance.rst
+P7     2b1ef07   24    detail placement    +0.02     0          n/a       n/a       n/a    n/a      n/a
+C2     2b1ef07   24    clock tree          +0.048    0          +0.092    n/a       n/a    59,769   532,969     c2_clock_balance.rst
+G1     2b1ef07   24    global route        not run   not run    not run   1,510     n/a    59,769   532,969     g2_global_route.rst
+G2     2b1ef07   24    global route        -0.462    -1.815     +0.044    0         n/a    n/a      n/a         g2_global_route.rst
+G3     2b1ef07   24    global route        +0.002    0          -0.010    0         n/a    n/a      n/a         g2_global_route.rst
+=====  ========  ====  ==================  ========  =========  ========  ========  =====  =======  ==========  ===========================
+
+P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
+cell count of C2 was read from its database after the clock tree, with 1,373
+hold buffers (6,872 um2) among the cells. The RTL has not changed since
+commit 2b1ef07, so C2 to G3 stand for the current design.
