@@ -189,9 +189,9 @@ bench:
 model:
 	$(MAKE) -C model
 
-# Lock, design, bench and mutants, judged by signoff
+# Lock, design, bench, coverage and mutants, judged by signoff
 function:
-	signoff run signoff/lsq.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/lsq.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The test command of the README
 ci: function ci-flow ci-early
