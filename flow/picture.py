@@ -1,7 +1,7 @@
 # ==============================================================================
 # picture.py : PNG of a placed DEF, rendered by KLayout
 # ==============================================================================
-# klayout -zz -r flow/picture.py -rd layout=X.def -rd lefs=A.lef,B.lef -rd png=X.png
+# klayout -zz -r flow/picture.py -rd layout=X.def -rd lefs=A.lef,B.lef -rd png=X.png [-rd width=800]
 
 import os
 
@@ -24,5 +24,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(png, 1600, 820)
+# The README's picture is half the width of the run pictures
+width = int(globals().get("width", 1600))
+view.save_image(png, width, width * 41 // 80)
 print(f"picture: {png}")
