@@ -59,6 +59,11 @@ proc load_stage {odb {mode flow} {corners slow}} {
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
   }
+
+  # One free site each side of every cell, in global and detailed placement
+  # alike. At 55 to 65% local density the store search cluster left the
+  # router 31,000 met1 shorts after two iterations.
+  set_placement_padding -global -left 1 -right 1
 }
 
 # Cells added since the grid was built join the supply nets here

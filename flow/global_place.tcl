@@ -20,12 +20,14 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 # Placement
 # ------------------------------------------------------------------------------
 
-# Density 0.5 keeps the logic compact between the macro rows. The router's
-# layer adjustments are set only before global routing, because the placer
-# reads them too and inflates cells by half when they are set here.
+# Density 0.5 keeps the logic compact between the macro rows, and one site
+# of padding each side, as in every legalisation, leaves the router room
+# for pin access. The router's layer adjustments are set only before global
+# routing, because the placer reads them too and inflates cells by half
+# when they are set here.
 set placement_density 0.50
 
-global_placement -density $placement_density -timing_driven
+global_placement -density $placement_density -timing_driven -pad_left 1 -pad_right 1
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -15,12 +15,11 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 
 # Signals stop at met4, which also carries the grid's straps. The lower
-# layers keep a larger share of their tracks for pin access. With 0.45, 0.35
-# and 0.15 the store search cluster overflowed by one track in 1066 gcells,
-# so the shares are those that still left it routable. The placer never sees
-# these numbers.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.25
+# layers keep a larger share of their tracks for pin access, because with
+# 0.30 on met1 the detailed router met 1.26 m of met1 wire and could not
+# clear its shorts. The placer never sees these numbers.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
