@@ -337,3 +337,12 @@ sources.VSS = [
   ["met5", 3049.00, 758.88],
 ]
 # feed points: end
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
