@@ -28,9 +28,17 @@ C2     2b1ef07   24    clock tree          +0.048    0          +0.092    n/a   
 G1     2b1ef07   24    global route        not run   not run    not run   1,510     n/a    59,769   532,969     g2_global_route.rst
 G2     2b1ef07   24    global route        -0.462    -1.815     +0.044    0         n/a    n/a      n/a         g2_global_route.rst
 G3     2b1ef07   24    global route        +0.002    0          -0.010    0         n/a    n/a      n/a         g2_global_route.rst
+D1     2b1ef07   24    detail route        not run   not run    not run   0         48,490 n/a      n/a         d2_detail_route.rst
+D2     2b1ef07   24    detail route        -0.114    -0.114     +0.004    0         0      n/a      n/a         d2_detail_route.rst
+S1     2b1ef07   24    sign-off on D2      -0.414    -3.684     +0.043    0         0      n/a      570,562     s1_signoff_routed.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  =====  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
 cell count of C2 was read from its database after the clock tree, with 1,373
 hold buffers (6,872 um2) among the cells. The RTL has not changed since
-commit 2b1ef07, so C2 to G3 stand for the current design.
+commit 2b1ef07, so C2 to S1 stand for the current design. D1 was stopped in
+its second iteration, and its marker count is the last one it printed. D2's
+slack is the global-route stage's estimate; S1 gives the sign-off command's
+figures on D2's database with extracted parasitics, and its DRC column is
+the router's checker in the command's ``routing`` check. D2 followed flow
+commit 8455416.

@@ -11,12 +11,16 @@ whose northeast notch holds the data cache's tag array.
 
 ![Placed lsq](runs/lsq_layout.png)
 
-The block is **not signed off**. The design is placed, its clock trees are
-built and it is globally routed with no overflow and positive slack at the
-slow corner (run G3). Detailed routing has not converged yet, so there is no
-GDS and no whole sign-off run. The picture above is the globally routed
-database of run G3. Figures below come from commit 2b1ef07 of the RTL, which
-is unchanged since, and from the runs named in the table.
+The block is **not signed off**. It is placed, clock trees are built and it
+is routed with no marker from the router's checker (run D2). The sign-off
+command, run group by group on that database (run S1), passes logic,
+gate-level simulation and layout, including routing, antennas and IR drop,
+and fails setup at the slow corner by 0.41 ns, clock slew at the typical
+corner, port skew on two drain registers, and slew on 587 pins. The ECO stage
+and the final stage with its GDS have not completed, so DRC, LVS and a whole
+sign-off run are open. The picture above is the globally routed database of
+run G3. Figures below come from commit 2b1ef07 of the RTL, which is unchanged
+since, and from the runs named in the table.
 
 ## Targets and results
 
@@ -26,28 +30,32 @@ measured result, with the run or commit it comes from. Runs are recorded in
 
 | Target | Specification | Measured | Run or commit | State |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV | 12.66 ns, slack >= 0 | +0.002 ns (global-route parasitics) | G3 | open: not routed, not signed off |
-| Hold at ff_n40C_1v95 | slack >= 0 | -0.010 ns (global-route parasitics) | G3 | open |
+| Core clock, setup at ss_100C_1v60, 5% OCV | 12.66 ns, slack >= 0 | -0.414 ns, 22 of 17,643 endpoints | S1 (sign-off, routed) | open |
+| Hold at every corner, both modes | slack >= 0 | +0.043 ns at ff_n40C_1v95 | S1 | met, not signed off |
+| Scan shift setup and hold | slack >= 0 | +16.4 ns setup, +0.043 ns hold | S1 | met, not signed off |
 | Placed slack milestone | >= -0.63 ns | +0.02 ns placed, +0.048 ns after the clock tree | P7, C2 | closed |
-| Register clock | 25.32 ns, slack >= 0 | +7.418 ns placed at 32 entries | P5 | open: not signed off |
 | Loads per cycle (workload) | >= 1.95 | 1.991 | bench at e33db13 | closed |
 | Stores per cycle | >= 0.98 | 0.995 | bench at e33db13 | closed |
 | Drains per cycle | >= 0.98 | 0.995 | bench at e33db13 | closed |
-| Bench runs | all pass | 12 of 12 | CI, e33db13 and later | closed |
+| Bench runs | all pass | 12 of 12, and 24 of 24 gate-level runs | CI; S1 | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | e33db13 | closed |
 | Coverage | 90% of lines and branches | 100% and 98.9% | e33db13 | closed |
-| Synthesized cells (size check) | at most 70,050 | 51,205 | signoff size, 2b1ef07 | closed |
+| Equivalence, RTL match, crossings, structure | pass | pass | S1 | met, not signed off |
+| Synthesized cells (size check) | at most 70,050 | 51,205 | S1 | closed |
 | Placed cells | about 35,000 (estimate) | 59,769 after the clock tree at 24 SQ entries | C2 | estimate corrected, see below |
 | Starting utilization | 45% | 44.8% at the floorplan | P7 | closed |
-| Utilization over the L core | | 50.4% (cells, taps, macros) | G3 | |
+| Utilization over the L core | | 50.4% (cells, taps, macros); the command reports 38.2% over the bounding box | G3; S1 | |
 | Outline | L, 2:1 less the northeast quarter | six-vertex die polygon, 3,060 x 1,530 um | P7 | closed |
-| Routing layers | signals met1 to met4 | met1 to met4 at global route | G3 | open until detailed route |
-| Global-route overflow | 0 | 0 | G3 | closed |
-| Hold buffers | under 8% of cell area | 1.48% | G3 | open until final |
-| Excluded cells | none in the final netlist | 0 in the G3 netlist | G3 | open until final |
-| Scan | eight chains | 8 chains of 970 flops, shift simulation without mismatch | G3 | open until final |
-| Static IR drop | within 3% per rail | not measured | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| Routing | met1 to met4 for signals, no marker | no marker, no open or short, no antenna | D2, S1 | met, not signed off |
+| Static IR drop | within 3% per rail | 0.40% (7.2 mV) with 5 mW per macro, fed at the strap ends | S1 | met, estimate |
+| Power | | 120.2 mW on the workload (estimate: typical-only macros) | S1 | |
+| Clock slew at typical | at most 150 ps | 399.6 ps on 140 of 7,758 clock pins | S1 | open |
+| Port register skew | within 500 ps of the mean | 734 ps on 2 of 1,127 registers | S1 | open |
+| Slew and capacitance | Liberty and SDC limits | 587 slew and 2 capacitance misses at ss | S1 | open |
+| Hold buffers | under 8% of cell area | 1.48% | G3 | met, not final |
+| Excluded cells | none in the final netlist | 0 in the G3 netlist | G3 | met, not final |
+| Scan | eight chains | 8 chains of 970 flops, shift simulation without mismatch | G3 | met, not final |
+| DRC, LVS | clean | not run, no GDS yet | | open |
 | Whole sign-off run | SIGNOFF PASS | not run | | open |
 
 The statement of work plans about 35,000 cells. The first placement at 32
@@ -67,10 +75,11 @@ milestone, with the clock tree stage and global routing behind it. CI runs
 the function checks, the flow through global placement with the floorplan
 check and the early sign-off.
 
-Open: detailed routing, which had not converged when these figures were
-taken, and everything behind it (ECO, GDS, hand-off views, the whole sign-off
-run in both modes, IR drop, DRC and LVS). The own checks that need the final
-database were run on the globally routed one (runs/g3_excerpts.rst). The RTL
+Open: the timing misses of run S1 above, which the ECO stage is meant to
+close, the final stage with its GDS and hand-off views, DRC, LVS and the
+whole sign-off run in both modes. Each miss stands in `signoff/pending`. The
+own checks that need the final database were run on the globally routed one
+(runs/g3_excerpts.rst). The RTL
 is not yet declared frozen. The design is flat, so the sign-off command's
 flat timing across a hierarchy does not apply to it.
 
