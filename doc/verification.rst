@@ -324,7 +324,8 @@ The SDCs set no slew limit on clock paths, so there is no clock slew check of
 the project's own.
 
 The results so far are given in the following table. The final database
-and netlist do not exist yet, so the checks that read them have not run.
+and netlist do not exist yet, so the checks that read them were run on the
+globally routed database of run G3 and its netlist instead.
 
 .. table:: Own check results
 
@@ -338,9 +339,12 @@ and netlist do not exist yet, so the checks that read them have not run.
                                                              core cycles and 14 transfers
    ``check-cells`` script    placed netlist of run P5        pass, 94,982 kit instances, 0
                                                              excluded
-   ``check-hold-share``      final database                  not run
-   ``check-utilization``     final database                  not run
-   ``check-cells-final``     final netlist                   not run
+   ``check-scan``            netlist of run G3, with the     pass, 8 chains, 7,758 flops, 0
+                             clock tree                      mismatches in 7,802 bits
+   ``check-hold-share``      database of run G3              pass, 1,596 buffers, 1.48% of
+                                                             541,164 um2
+   ``check-utilization``     database of run G3              50.4% of the L core
+   ``check-cells-final``     netlist of run G3               pass, 0 excluded
    ========================  ==============================  ===================================
 
 7. Continuous integration
@@ -359,10 +363,9 @@ targets, and shows that check failing on a copy with one macro turned and
 one pin moved. ``ci-early`` runs ``signoff run --early`` on the placed
 database.
 
-Placement runs P4 and P5 ran the same flow stages as ``ci-flow`` on RTL
-71a3f1d, but the ``ci`` target as a whole, with ``ci-early``, has not been
-run on the current commit, and its time against the 20-minute aim is not
-measured.
+``.ci/run`` passed on a fresh clone of commit ecd2dc0, with an empty
+``HOME`` and no other environment than ``PATH``, in 11.6 minutes at four
+threads.
 
 8. Not run
 ==========
@@ -375,19 +378,12 @@ stands.
    ==========================================  ==========================================
    Item                                        State
    ==========================================  ==========================================
-   ``make ci`` as a whole                      not run on the current commit
    two surviving mutants                       no case catches them yet (section 5)
    ``make -C model cases`` on one thread       the pipeline case times out (section 4)
-   testbench on the synthesized and final      not run, no final netlist yet
-   netlists
-   ``check-hold-share``,                       not run, no final database yet
-   ``check-utilization``,
-   ``check-cells-final``
-   ``check-scan`` on the final netlist         not run, placed netlist of run P5 only
-   placed report at ``SQ_ENTRIES`` = 24        not written yet, so no measured cell
-                                               count at 24 entries
-   sign-off timing, crossings, equivalence,    not run, they need the routed design
-   IR drop, DRC and LVS
+   testbench on the final netlist              run on the routed netlist of run D2
+                                               only (gatesim passes, run S1)
+   own checks on the final database            run on the database of run G3 only
+   DRC, LVS and a whole sign-off run           not run, no final database or GDS
    protocol models on the current commit       last run on the model files of commit
                                                81e4824
    ==========================================  ==========================================
