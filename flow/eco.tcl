@@ -95,6 +95,8 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [llength $touched] new or resized cells, [dict size $nets] nets to route again"
+estimate_parasitics -placement
+report_corners eco_repaired
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
@@ -107,7 +109,18 @@ set route_args [list \
   -output_drc $reports/eco_drc.rpt \
   -verbose 1]
 
-detailed_route {*}$route_args
+# Untouched wires can leave a rerouted pin with no access point (DRT-1231,
+# seen on a flop's RESET_B after the reset tree was rebuffered). The router
+# then starts again from the global routes with every signal wire removed.
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco: detailed_route stopped ($message), routing every signal net again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route {*}$route_args
+}
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $reports/eco_antennas.rpt]} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
