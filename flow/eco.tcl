@@ -79,26 +79,21 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Nets on a new, resized or moved cell lose their wires and are routed again
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
-  if {!$moved} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $touched] new or resized cells, [dict size $nets] nets to route again"
+puts "eco: [llength $touched] new or resized cells"
 estimate_parasitics -placement
 report_corners eco_repaired
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Every signal wire is removed and the block is routed again from its global
+# routes. Routing only the touched nets stopped on a flop whose reset net had
+# been rebuffered (DRT-1231): the untouched wires around it left its RESET_B
+# pin no access point, and the router keeps no usable state after that error.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 
 # ------------------------------------------------------------------------------
 # Routing and fill
@@ -109,18 +104,7 @@ set route_args [list \
   -output_drc $reports/eco_drc.rpt \
   -verbose 1]
 
-# Untouched wires can leave a rerouted pin with no access point (DRT-1231,
-# seen on a flop's RESET_B after the reset tree was rebuffered). The router
-# then starts again from the global routes with every signal wire removed.
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "eco: detailed_route stopped ($message), routing every signal net again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $reports/eco_antennas.rpt]} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
