@@ -57,7 +57,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design -slew_margin 5 -cap_margin 5
+# New nets are sized on placement estimates, well under the Calibre-fitted
+# extraction, and drive-1 long-wire buffers came out at up to 2.9 ns of
+# slew (wire24027, clkbuf_1 into 0.10 pF). Repair here uses drive 2 and up,
+# with a larger slew margin.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 
