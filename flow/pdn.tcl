@@ -43,4 +43,7 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+source [file join [file dirname [info script]] rails.tcl]
+cut_rails_at_macros
+
 save_stage 2_4_pdn
