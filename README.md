@@ -11,16 +11,19 @@ whose northeast notch holds the data cache's tag array.
 
 ![Placed lsq](runs/lsq_layout.png)
 
-The block is **not signed off**. It is placed, clock trees are built and it
-is routed with no marker from the router's checker (run D2). The sign-off
-command, run group by group on that database (run S1), passes logic,
-gate-level simulation and layout, including routing, antennas and IR drop,
-and fails setup at the slow corner by 0.41 ns, clock slew at the typical
-corner, port skew on two drain registers, and slew on 587 pins. The ECO stage
-and the final stage with its GDS have not completed, so DRC, LVS and a whole
-sign-off run are open. The picture above is the globally routed database of
-run G3. Figures below come from commit 2b1ef07 of the RTL, which is unchanged
-since, and from the runs named in the table.
+The block is **not signed off**. It is routed to GDS with no router or
+antenna marker, and a whole sign-off run on the final database (run S2, with
+the grid, routing, DRC and LVS re-checked after the core rails were cut back
+at the SRAM edges) ended SIGNOFF FAIL on the items in `signoff/pending`: one
+setup path at the slow corner (-1.327 ns, a flush input into an SQ entry clock
+gate through an ECO buffer), slew and capacitance on ECO buffers, port skew on
+two drain registers, clock slew at the typical corner, and the record check.
+Hold, IR drop, equivalence, gate-level simulation, mutants, faults and the
+project's own checks pass. The final database of S2 was built by running the
+final stage by hand on the ECO database; the committed scripts now cut the
+rails in the grid stage, and the next `make` rebuilds from there. The picture
+above is the globally routed database of run G3. The rows below that name S1
+or earlier runs predate S2; the figures of S2 are in the pending list.
 
 ## Targets and results
 
@@ -55,8 +58,8 @@ measured result, with the run or commit it comes from. Runs are recorded in
 | Hold buffers | under 8% of cell area | 1.48% | G3 | met, not final |
 | Excluded cells | none in the final netlist | 0 in the G3 netlist | G3 | met, not final |
 | Scan | eight chains | 8 chains of 970 flops, shift simulation without mismatch | G3 | met, not final |
-| DRC, LVS | clean | not run, no GDS yet | | open |
-| Whole sign-off run | SIGNOFF PASS | not run | | open |
+| DRC, LVS | clean | pass after the rails were cut at the SRAMs | S2 re-check | met, not signed off |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | S2 | open |
 
 The statement of work plans about 35,000 cells. The first placement at 32
 store entries held 62,000 cells, so `SQ_ENTRIES` was set to 24, the smallest
@@ -75,9 +78,9 @@ milestone, with the clock tree stage and global routing behind it. CI runs
 the function checks, the flow through global placement with the floorplan
 check and the early sign-off.
 
-Open: the timing misses of run S1 above, which the ECO stage is meant to
-close, the final stage with its GDS and hand-off views, DRC, LVS and the
-whole sign-off run in both modes. Each miss stands in `signoff/pending`. The
+Open: the misses of the whole run S2 (setup, slew, capacitance, port skew,
+clock slew, record), and a rebuild of the final database by make from the
+grid stage with the committed rail cut. Each miss stands in `signoff/pending`. The
 own checks that need the final database were run on the globally routed one
 (runs/g3_excerpts.rst). The RTL
 is not yet declared frozen. The design is flat, so the sign-off command's
