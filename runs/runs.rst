@@ -31,6 +31,8 @@ G3     2b1ef07   24    global route        +0.002    0          -0.010    0     
 D1     2b1ef07   24    detail route        not run   not run    not run   0         48,490 n/a      n/a         d2_detail_route.rst
 D2     2b1ef07   24    detail route        -0.114    -0.114     +0.004    0         0      n/a      n/a         d2_detail_route.rst
 S1     2b1ef07   24    sign-off on D2      -0.414    -3.684     +0.043    0         0      n/a      570,562     s1_signoff_routed.rst
+E3     2b1ef07   24    ECO, full reroute   n/a       n/a        n/a       0         0      n/a      n/a
+S2     2b1ef07   24    whole sign-off      -1.327    n/a        +0.037    0         0      62,102   558,451     (signoff/pending)
 =====  ========  ====  ==================  ========  =========  ========  ========  =====  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
@@ -42,3 +44,8 @@ slack is the global-route stage's estimate; S1 gives the sign-off command's
 figures on D2's database with extracted parasitics, and its DRC column is
 the router's checker in the command's ``routing`` check. D2 followed flow
 commit 8455416.
+
+S2 is the whole sign-off run on the final database of E3, which the final
+stage wrote when run by hand; its DRC and LVS figures are from a re-check
+after the core rails were cut back at the SRAM edges. Its misses, with their
+figures and causes, are the rows of ``signoff/pending``.
