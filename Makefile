@@ -30,7 +30,7 @@ STAGE = FLOW_BUILD=$(abspath $(FLOW_BUILD)) THREADS=$(THREADS) \
 .PHONY: all approved synth floorplan place ci-flow clean \
         check-cells check-cells-catches check-place check-floorplan check-floorplan-catches \
         macros pins pdn tapcell scan global-place repair detail-place report cts \
-        global-route detail-route eco final views
+        global-route detail-route eco final views clock-report
 
 all: place
 
@@ -130,28 +130,60 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v &: f
 	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
 	test -f $(FLOW_BUILD)/6_final.gds
 
-VIEWS        := build/views
+VIEWS        ?= build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func scan_shift
+VIEW_STAGE    = VIEWS=$(abspath $(VIEWS)) ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/views.tcl
 
-# Each Liberty view comes from a session with one corner loaded, and from a
-# copy of the functional SDC without set_driving_cell, whose cell would
-# otherwise be counted into every arc
+# Each Liberty view comes from a session with one corner loaded. Every view
+# is written from the SDC less set_driving_cell (flow/views.tcl).
 views: $(FLOW_BUILD)/6_final.odb flow/views.tcl
-	mkdir -p $(VIEWS) $(FLOW_BUILD)/views
-	sed '/^set_driving_cell/d' constraints/lsq_func.sdc > $(FLOW_BUILD)/views/lsq_func_undriven.sdc
+	mkdir -p $(VIEWS)/logs
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(FLOW_BUILD))/views/lsq_func_undriven.sdc VIEWS=$(abspath $(VIEWS)) \
-	    ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$$corner.log || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(abspath constraints/lsq_func.sdc) \
+	    $(VIEW_STAGE) 2>&1 | tee $(VIEWS)/logs/views_$$corner.log || exit 1; \
 	  cp $(FLOW_BUILD)/spef/6_final/$$corner.spef $(VIEWS)/lsq_$$corner.spef; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  VIEW_CORNER=ss_100C_1v60 VIEW_MODE=$$mode VIEW_SDC=$(abspath constraints/lsq_$$mode.sdc) VIEWS=$(abspath $(VIEWS)) \
-	    ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$$mode.log || exit 1; \
+	  VIEW_CORNER=ss_100C_1v60 VIEW_MODE=$$mode VIEW_SDC=$(abspath constraints/lsq_$$mode.sdc) \
+	    $(VIEW_STAGE) 2>&1 | tee $(VIEWS)/logs/views_$$mode.log || exit 1; \
 	done
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/lsq.gds
 	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/lsq.v
 	ls -l $(VIEWS)
+
+.PHONY: check-views check-views-catches picture
+
+# The LEF's outline and pins against the database, and the port arcs of each
+# Liberty view against flat timing of the netlist and its SPEF
+check-views:
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --odb $(FLOW_BUILD)/6_final.odb --threads $(THREADS)
+
+# A copy with one pin moved, one pin dropped and one arc 50 ps late must fail
+check-views-catches:
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --odb $(FLOW_BUILD)/6_final.odb --threads $(THREADS) \
+	  --spoil $(VIEWS)/spoiled; \
+	  rc=$$?; if [ $$rc -eq 1 ]; then echo "check-views-catches: spoiled copy failed as expected"; \
+	  else echo "check-views-catches: spoiled copy was not caught (exit $$rc)"; exit 1; fi
+
+PICTURE      ?= $(VIEWS)/lsq_units.png
+PICTURE_LEFS := $(PLATFORM_BUILD)/sky130hd/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_BUILD)/sky130_fd_sc_hd_approved.lef,$(PLATFORM_BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+# Final layout with its cells coloured by unit, 900 pixels wide
+picture: $(FLOW_BUILD)/6_final.odb flow/picture.py
+	mkdir -p $(dir $(PICTURE))
+	klayout -zz -r flow/picture.py -rd layout=$(FLOW_BUILD)/6_final.def -rd lefs=$(PICTURE_LEFS) \
+	  -rd png=$(PICTURE) -rd width=900
+
+# Insertion delay, skew and SRAM read-data loads, one corner a session
+REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+clock-report: $(FLOW_BUILD)/6_final.odb flow/clock_report.tcl
+	mkdir -p $(FLOW_BUILD)/logs
+	for corner in $(REPORT_CORNERS); do \
+	  REPORT_CORNER=$$corner ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/clock_report.tcl \
+	    2>&1 | tee $(FLOW_BUILD)/logs/clock_$$corner.log || exit 1; \
+	done
 
 report: $(FLOW_BUILD)/3_3_detail_place.odb flow/report.tcl $(APPROVED)
 	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/report.log
@@ -223,6 +255,7 @@ signoff: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_f
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
 
 # Rewrites the feed points in signoff/lsq.toml from the power grid stage

@@ -18,3 +18,4 @@ pair, hardened flat on sky130hd at 79 MHz with six SRAM macros.
    design_review
    integration
    verification
+   signoff

@@ -10,121 +10,136 @@ Melodica-LSQ integration notes
 ============
 
 The chip carries two instances of the hard block ``lsq``, one for each core
-of the lockstep pair. Both instances use the same views. An instance may be
-placed R0, MX, MY or R180, but never turned by 90 degrees, because its met5
-straps must run horizontally and its pins lie on layers of the edge's
-direction. No chip signal or supply may be routed over the block on met1 to
-met5.
+of the lockstep pair. Both instances use the same views, and the chip's own
+logic compares their outputs. The orientations that an instance may take
+are given in the following table, for the notch that holds the data cache's
+tag array.
 
-The two instances see the same inputs, and the chip's own logic compares
-their outputs. Each instance is deterministic from the release of its resets,
-so both must leave reset on corresponding ``clk`` edges (or with the time
-shift of the lockstep pair). The chip therefore releases ``rst_n`` and
-``reg_rst_n`` of both instances from one source that is synchronous to the
-respective clock.
+.. table:: Orientations
 
-2. Outline
-==========
+   =====================  =======  ===================
+   Orientation            Allowed  Notch
+   =====================  =======  ===================
+   R0                     yes      northeast, as drawn
+   MX                     yes      southeast
+   MY                     yes      northwest
+   R180                   yes      southwest
+   R90, R270, MX90, MY90  no
+   =====================  =======  ===================
+
+An instance is never turned by 90 degrees, because its met5 straps must run
+horizontally and its pins lie on layers of their edge's direction.
+
+Each instance is deterministic from the release of its resets, so both must
+leave reset on corresponding ``clk`` edges (or with the time shift of the
+lockstep pair). The chip therefore releases ``rst_n`` and ``reg_rst_n`` of
+both instances from one source that is synchronous to the respective clock.
+
+2. Outline and keep-outs
+========================
 
 The block is an L, a 2:1 rectangle less its northeast quarter. The die is
-sized from the synthesized area, so the LEF view gives the exact polygon.
-The die corners at ``SQ_ENTRIES`` = 24 (RTL 1552eb9), from the origin
+sized at 45% starting utilization of the synthesized netlist. The die
+corners of the final database (run R3, ``SQ_ENTRIES`` = 24), from the origin
 counterclockwise, are given in the following table. The core lies 10 um
 inside the die on every side.
 
 .. table:: Die corners
 
-   ======  ============  ============
-   Corner  x (um)        y (um)
-   ======  ============  ============
-   1       0             0
-   2       3,060         0
-   3       3,060         765
-   4       1,530         765
-   5       1,530         1,530
-   6       0             1,530
-   ======  ============  ============
+   ======  ======  ======
+   Corner  x (um)  y (um)
+   ======  ======  ======
+   1       0       0
+   2       3,060   0
+   3       3,060   765
+   4       1,530   765
+   5       1,530   1,530
+   6       0       1,530
+   ======  ======  ======
 
-The notch (1,530 x 765 um at the northeast) holds the tag array of the data
-cache. The cache response pins lie on the notch's vertical inner edge and the
-drain pins on its horizontal inner edge, so the tag array and the cache's
-data path sit against them. The block's database also carries obstructions
-on met1 to met5 over the notch, because the global router plans on the
-bounding box.
+The notch (1,530 x 765 um) is not part of the block. It holds the tag array
+of the data cache, and the cache response and drain pins lie on its two
+inner edges so that the tag array and the cache's data path sit against
+them. The block's database carries obstructions on met1 to met5 over the
+notch, because the global router plans on the bounding box.
 
-3. Clocks
-=========
+Inside the outline the chip places no cell and routes no wire. The block
+routes signals on met1 to met4 and its supply straps on met5, so no chip
+signal or supply may cross it on any layer. The only exception is the
+chip's met5 feed at the strap ends, which lie inside the die edge
+(section 7).
 
-The clocks are given in the following table.
+The LEF view gives the bounding box (3,060 x 1,530 um) as the macro's size,
+because LEF has no other, and draws the obstruction of every layer as the L
+polygon, so the notch stays free for the tag array. The six-vertex outline
+is also in the DEF and the GDS.
 
-.. table:: Clocks
-
-   ============  ==========  ===========  ==============================================
-   Pin           Period      Mode         Source at the chip
-   ============  ==========  ===========  ==============================================
-   ``clk``       12.66 ns    functional   core clock
-   ``reg_clk``   25.32 ns    functional   core clock source divided by two, rising edges
-                                          with rising edges of ``clk``
-   ``clk``,      40 ns       scan shift   the test controller's shift clock on both pins
-   ``reg_clk``
-   ============  ==========  ===========  ==============================================
-
-Either phase of the divided clock is allowed, because the block sees only the
-pins. The block was timed with the rising edges of the two pins aligned, and
-its two trees are balanced against each other. Paths between the domains lie
-inside the block and do not appear in the Liberty view. Any difference in
-arrival between the two pins adds to those paths, so the chip must either
-hold it within the clock uncertainty the block was signed off with (0.38 ns
-setup, 50 ps hold) or time the block flat from its netlist and SPEF. Both
-clocks must run during a reset of either domain.
-
-4. Resets
-=========
-
-Each reset is active low and is sampled by a two-stage synchronizer on its
-own clock, so both assertion and release take effect on that clock's edges.
-A domain enters reset at the second rising edge of its clock at which its pin
-is seen low, so its outputs can still change for up to two cycles after the
-pin falls. The lengths are given in the following table.
-
-.. table:: Resets
-
-   ==============  ======================  ==========================================
-   Pin             Minimum low time        Ready outputs rise
-   ==============  ======================  ==========================================
-   ``rst_n``       8 ``clk`` cycles        within 4 ``clk`` cycles of the release
-   ``reg_rst_n``   4 ``reg_clk`` cycles    within 3 ``reg_clk`` cycles of the release
-   ==============  ======================  ==========================================
-
-Either reset may be applied alone. While a domain is in reset, every valid
-and ready output of its interfaces is low, and a transfer may be offered in
-the first cycle in which the ready is high. In test mode the synchronizers
-are bypassed and the pins drive the resets directly, so both pins must be
-held high during scan shift.
-
-5. Pins
+3. Pins
 =======
 
-The pins are placed by edge as given in the following table. The counts hold
-for ``SQ_ENTRIES`` of 24 to 32, and the positions are for the 24-entry die.
-The LEF view gives every pin's position.
+The pins are found by interface prefix and spread evenly along four edges,
+each on a routing track. Within a group they follow the dictionary order of
+their names, and the LEF view gives every pin's position. The edges of the
+final database (run R3) are given in the following table, with pin centres
+in die coordinates. Each met3 pin is 0.30 um wide and each met2 pin
+0.14 um wide, and both reach 1 um into the die.
 
-.. table:: Pin edges
+.. table:: Pin edges, run R3
 
-   ===================================  ========================================  ======
-   Edge                                 Interfaces, in order                      Pins
-   ===================================  ========================================  ======
-   west, met3, south to north,          ``flush_``, ``cmt_``, ``disp_``,          463
-   y = 20 to 1,510 um                   ``sta_``, ``std_``, ``ld0_``, ``ld1_``,
-                                        ``cmp0_``, ``cmp1_``, ``viol_``
-   notch vertical edge, met3,           ``dc0_``, ``dc1_``                        134
-   y = 785 to 1,039 um
-   notch horizontal edge, met2,         ``drn_``                                  112
-   x = 1,550 to 3,040 um
-   south, met2, west to east,           ``axil_``, ``reg_irq``, clocks, resets,   121
-   x = 20 to 780 um                     ``test_mode``, ``scan_enable``,
-                                        ``scan_in_N``, ``scan_out_N``
-   ===================================  ========================================  ======
+   ======================  =====  ========================  ========  ====
+   Edge                    Layer  Pin centres (um)          Pitch     Pins
+   ======================  =====  ========================  ========  ====
+   west, x = 0             met3   y = 21.42 to 1,508.58     3.22 um   463
+   notch vertical edge,    met3   y = 785.74 to 1,038.02    1.90 um   134
+   x = 1,530
+   notch horizontal edge,  met2   x = 1,556.87 to 3,033.47  13.30 um  112
+   y = 765
+   south, y = 0            met2   x = 23.23 to 776.71       6.28 um   121
+   ======================  =====  ========================  ========  ====
+
+The groups run along each edge in the order given in the following table,
+from south to north on the vertical edges and from west to east on the
+horizontal ones. The counts hold for ``SQ_ENTRIES`` of 24 to 32. From 33
+entries every SQ index is one bit wider, which adds nine pins to the west
+edge.
+
+.. table:: Pin order by edge, run R3
+
+   ================  ================================  ====  ========================
+   Edge              Group                             Pins  Pin centres (um)
+   ================  ================================  ====  ========================
+   west              ``flush_``                        15    y = 21.42 to 66.98
+   west              ``cmt_``                          6     y = 69.70 to 86.02
+   west              ``disp_``                         18    y = 89.42 to 143.82
+   west              ``sta_``                          53    y = 147.22 to 314.50
+   west              ``std_``                          72    y = 317.90 to 546.38
+   west              ``ld0_``                          60    y = 549.10 to 739.50
+   west              ``ld1_``                          60    y = 742.22 to 932.62
+   west              ``cmp0_``                         82    y = 935.34 to 1,196.46
+   west              ``cmp1_``                         82    y = 1,199.18 to 1,460.30
+   west              ``viol_``                         15    y = 1,463.02 to 1,508.58
+   notch vertical    ``dc0_``                          67    y = 785.74 to 910.86
+   notch vertical    ``dc1_``                          67    y = 912.90 to 1,038.02
+   notch horizontal  ``drn_``                          112   x = 1,556.87 to 3,033.47
+   south             ``axil_``                         98    x = 23.23 to 632.27
+   south             ``reg_irq``                       1     x = 638.71
+   south             ``clk``                           1     x = 644.69
+   south             ``reg_clk``                       1     x = 651.13
+   south             ``rst_n``                         1     x = 657.57
+   south             ``reg_rst_n``                     1     x = 663.55
+   south             ``test_mode``                     1     x = 669.99
+   south             ``scan_enable``                   1     x = 676.43
+   south             ``scan_in_0`` to ``scan_in_7``    8     x = 682.41 to 726.57
+   south             ``scan_out_0`` to ``scan_out_7``  8     x = 733.01 to 776.71
+   ================  ================================  ====  ========================
+
+The completions sit nearest the northwest arm, where the last load-pipe
+stages are placed. The cache response pins take the part of the notch's
+vertical edge below the northwest pair of macros, and the south pins end
+west of the south row of macros.
+
+4. Port timing
+==============
 
 The external conditions of the block's timing are given in the following
 table. Budgets count from the mean clock arrival at the block's registers,
@@ -132,95 +147,274 @@ and the Liberty views carry each clock pin's insertion delay.
 
 .. table:: Port conditions
 
-   ==============================  ===========  ===========  ============
-   Interface                       Input        Output       Clock
-   ==============================  ===========  ===========  ============
-   core side (west edge)           5.7 ns       6.3 ns       ``clk``
-   cache side (notch edges)        5.1 ns       5.1 ns       ``clk``
-   ``axil_``, ``reg_irq``          12.7 ns      12.7 ns      ``reg_clk``
-   scan ports                      16 ns        16 ns        shift clock
-   minimum delay, every port       0 ns         0 ns
-   ==============================  ===========  ===========  ============
+   =========================  ==========  =======  =======  ===========
+   Ports                      Mode        Input    Output   Clock
+   =========================  ==========  =======  =======  ===========
+   core side (west edge)      func        5.7 ns   6.3 ns   ``clk``
+   cache side (notch edges)   func        5.1 ns   5.1 ns   ``clk``
+   ``axil_``, ``reg_irq``     func        12.7 ns  12.7 ns  ``reg_clk``
+   ``rst_n``                  func        5.7 ns            ``clk``
+   ``reg_rst_n``              func        5.7 ns            ``reg_clk``
+   test and scan ports        func        5.7 ns   6.3 ns   ``clk``
+   every port                 scan_shift  16 ns    16 ns    shift clock
+   minimum delay, every port  both        0 ns     0 ns
+   =========================  ==========  =======  =======  ===========
 
 Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries
-10 fF in the block's timing.
+10 fF in the block's timing. Every output is driven by a flop and every
+input ends at one, so no path runs through the block from an input to an
+output.
 
-Every output is driven by a flop and every input ends at one, so no path runs
-through the block from an input to an output.
+5. Clocks
+=========
 
-6. Power
+The clocks at the block's pins are given in the following table.
+
+.. table:: Clocks
+
+   ===========  ========  ==========  ==============================================
+   Pin          Period    Mode        Source at the chip
+   ===========  ========  ==========  ==============================================
+   ``clk``      12.66 ns  func        core clock
+   ``reg_clk``  25.32 ns  func        core clock source divided by two, rising
+                                      edges with rising edges of ``clk``
+   ``clk``,     40 ns     scan_shift  the test controller's shift clock on both pins
+   ``reg_clk``
+   ===========  ========  ==========  ==============================================
+
+Either phase of the divided clock is allowed, because the block sees only
+the pins. The block was timed with the rising edges of the two pins aligned,
+and its two trees are balanced against each other. Paths between the
+domains lie inside the block and do not appear in the Liberty views, so any
+difference in arrival between the two pins adds to them (section 10.1).
+
+The insertion delay of each tree and its spread are given in the following
+table. The mean arrival at the registers and the greatest offset of a port
+register from that mean come from run S5. The least and greatest insertion
+delay and the skew over all registers will come from a clock report of the
+final database, which has not been run, and their cells read "clock
+report".
+
+.. table:: Clock insertion delay and skew
+
+   ============  ==========  ============  ========  ===============  ============  =============
+   Clock         Mode        Corner        Mean      Port registers,  Least and     Skew over
+                                           arrival   greatest offset  greatest      all registers
+   ============  ==========  ============  ========  ===============  ============  =============
+   ``core_clk``  func        ss_100C_1v60  3.920 ns  0.545 ns         clock report  clock report
+   ``core_clk``  func        tt_025C_1v80  2.168 ns  0.276 ns         clock report  clock report
+   ``core_clk``  func        ff_n40C_1v95  1.422 ns  0.171 ns         clock report  clock report
+   ``reg_clk``   func        ss_100C_1v60  3.775 ns  0.032 ns         clock report  clock report
+   ``reg_clk``   func        tt_025C_1v80  2.070 ns  0.021 ns         clock report  clock report
+   ``reg_clk``   func        ff_n40C_1v95  1.373 ns  0.015 ns         clock report  clock report
+   ``scan_clk``  scan_shift  ss_100C_1v60  3.917 ns  0.548 ns         clock report  clock report
+   ``scan_clk``  scan_shift  tt_025C_1v80  2.166 ns  0.278 ns         clock report  clock report
+   ``scan_clk``  scan_shift  ff_n40C_1v95  1.421 ns  0.172 ns         clock report  clock report
+   ============  ==========  ============  ========  ===============  ============  =============
+
+The mean arrivals of the two functional trees differ by 0.145 ns at
+ss_100C_1v60, 0.098 ns at tt_025C_1v80 and 0.049 ns at ff_n40C_1v95. The
+port register offset of ``core_clk`` at ss_100C_1v60 is over its 0.5 ns
+limit on three SQ address registers, which stands open in the sign-off
+report.
+
+6. Resets
+=========
+
+Each reset is active low and is sampled by a two-stage synchronizer on its
+own clock, so both assertion and release take effect on that clock's edges.
+A domain enters reset at the second rising edge of its clock at which its
+pin is seen low, so its outputs can still change for up to two cycles after
+the pin falls. The lengths are given in the following table.
+
+.. table:: Resets
+
+   =============  ===========  ====================  ==========================================
+   Pin            Clock        Minimum low time      Ready outputs rise
+   =============  ===========  ====================  ==========================================
+   ``rst_n``      ``clk``      8 ``clk`` cycles      within 4 ``clk`` cycles of the release
+   ``reg_rst_n``  ``reg_clk``  4 ``reg_clk`` cycles  within 3 ``reg_clk`` cycles of the release
+   =============  ===========  ====================  ==========================================
+
+Either reset may be applied alone or together with the other, and they may
+be released in either order. Each pin is timed as an input of its own clock
+with the 5.7 ns budget of section 4, so the chip releases it from a source
+synchronous to that clock. While a domain is in reset, every valid and ready
+output of its interfaces is low, and a transfer may be offered in the first
+cycle in which the ready is high. In test mode the synchronizers are
+bypassed and the pins drive the resets directly, so both pins must be held
+high during scan shift.
+
+7. Power
 ========
 
 The block's supply pins are its met5 straps on the nets ``VDD`` and ``VSS``,
 1.6 um wide at a pitch of 27.2 um per net, with the two nets 13.6 um apart.
 Inside the block they reach the cells' ``VPWR`` and ``VGND`` pins and the
-macros' ``vccd1`` and ``vssd1`` pins. The straps run horizontally and end on
-the outline. The chip must connect both ends of every strap, as the
-following table gives for the 24-entry die.
+macros' ``vccd1`` and ``vssd1`` pins. The straps run horizontally, and the
+chip must feed both ends of every strap. The straps of the final database
+(run R3) are given in the following table.
 
-.. table:: Supply feed points
+.. table:: Supply straps, run R3
 
-   ==========================  ============================  ===================
-   Straps                      Ends                          Length
-   ==========================  ============================  ===================
-   y = 10 to 755 um            west edge and east edge       about 3,040 um
-   y = 775 to 1,520 um         west edge and notch edge      about 1,510 um
-                               (x = 1,530 um)
-   ==========================  ============================  ===================
+   =======  =================  ==================  ================  =================
+   Net      Straps             Centres, y (um)     West end, x (um)  Other end, x (um)
+   =======  =================  ==================  ================  =================
+   ``VDD``  27, full width     38.08 to 745.28     10.12             3,050.60 (east)
+   ``VDD``  28, northwest arm  772.48 to 1,506.88  10.12             1,528.40 (notch)
+   ``VSS``  28, full width     24.48 to 758.88     10.12             3,049.80 (east)
+   ``VSS``  27, northwest arm  786.08 to 1,493.28  10.12             1,528.40 (notch)
+   =======  =================  ==================  ================  =================
 
-The northwest straps end against the notch, so the chip's grid must reach the
-notch edge past the tag array. The block's static drop of 3% per rail is
-measured from the strap ends with 5 mW per macro added to the simulated
-power. The chip's own drop up to those ends adds to it and must be covered
-by the chip's share of the supply budget. The block draws an estimated
-50 to 65 mW, of which 30 mW is for the six macros.
+The strap ends lie on the core edge, about 10 um inside the west and east
+die edges and 1.6 um inside the notch edge, so the chip's met5 reaches into
+the outline over that margin. The northwest straps end against the notch,
+so the chip's grid must reach the notch edge past the tag array. Each net
+has 110 ends, and sign-off feeds those points, and no others, with ideal
+supplies.
 
-7. Hand-off views
-=================
+The current of each end is derived from the power of run S5, 120.6 mW on the
+testbench's workload at tt_025C_1v80, which is an estimate because 30 mW of
+it is the assumed 5 mW per macro. At 1.8 V each net carries
+120.6 / 1.8 = 67.0 mA, and shared evenly over the 110 ends that is 0.61 mA
+an end. The split by position in the following table takes each cell's
+power from the S5 power report to its nearest strap, shares each macro's
+power, its 5 mW included, over the straps that cross the macro, and divides
+each strap's current between its two ends in inverse proportion to their
+distances.
 
-The Makefile builds the hand-off views from a clean checkout. They are given
-in the following table.
+.. table:: Feed current per net, estimate from run S5
 
-.. table:: Hand-off views
+   ==================================  ==========  =============  =============
+   Ends                                Ends        All ends       Largest end
+                                       (VDD, VSS)  (VDD, VSS)     (VDD, VSS)
+   ==================================  ==========  =============  =============
+   west ends of full-width straps      27, 28      25.3, 25.5 mA  1.26, 1.31 mA
+   east ends of full-width straps      27, 28      16.8, 16.9 mA  0.89, 0.87 mA
+   west ends of northwest-arm straps   28, 27      12.5, 12.3 mA  0.63, 0.69 mA
+   notch ends of northwest-arm straps  28, 27      12.5, 12.3 mA  0.66, 0.79 mA
+   all ends                            110, 110    67.0, 67.0 mA  1.26, 1.31 mA
+   ==================================  ==========  =============  =============
 
-   ================  ==========================================================
-   View              Content
-   ================  ==========================================================
-   GDS               full layout, SRAM macros included
-   LEF               abstract with the L polygon, pins and obstructions
-   Liberty           one per corner: ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-   netlist           Verilog of the routed block
-   SPEF              one per extraction corner: max, nom and min
-   SDC               one per mode: functional and scan shift
-   ================  ==========================================================
-
-The SRAM has a typical view only, so every macro-based figure in the timing
-views is an estimate, and the sign-off report marks it as such.
+The block's static drop in S5 was 0.42% (7.52 mV) on ``VDD`` and 0.40%
+(7.19 mV) on ``VSS``, measured from the strap ends with 5 mW per macro added
+to the simulated power. The chip's own drop up to the strap ends adds to
+it, and the two together must stay within 3% per rail.
 
 8. Test
 =======
 
-The block has full scan in eight chains of about 1,010 flops, stitched by
-placement. The test ports and modes are given in the following table.
+The block has full scan in eight chains, stitched after global placement.
+In scan shift ``test_mode`` and ``scan_enable`` are 1, the shift clock runs
+at 25 MHz (40 ns) on both ``clk`` and ``reg_clk``, and both reset pins are
+held high. The chains of the final database (run R3) are given in the
+following table. The order of the flops in each chain is in the netlist.
 
-.. table:: Test ports
+.. table:: Scan chains, run R3
 
-   ==================  ====  ==================================================
-   Port                Dir   Use
-   ==================  ====  ==================================================
-   ``test_mode``       in    1 in scan shift, bypasses the reset synchronizers
-   ``scan_enable``     in    1 in scan shift, opens every entry clock gate
-   ``scan_in_N``       in    chain input, N = 0 to 7
-   ``scan_out_N``      out   chain output, N = 0 to 7
-   ==================  ====  ==================================================
+   =====  =============  ==============  =====  ===============================
+   Chain  Input          Output          Flops  Clock domain
+   =====  =============  ==============  =====  ===============================
+   0      ``scan_in_0``  ``scan_out_0``  970    core
+   1      ``scan_in_1``  ``scan_out_1``  970    core
+   2      ``scan_in_2``  ``scan_out_2``  970    core
+   3      ``scan_in_3``  ``scan_out_3``  970    core
+   4      ``scan_in_4``  ``scan_out_4``  970    core
+   5      ``scan_in_5``  ``scan_out_5``  970    core
+   6      ``scan_in_6``  ``scan_out_6``  970    core
+   7      ``scan_in_7``  ``scan_out_7``  968    core, then register at the tail
+   =====  =============  ==============  =====  ===============================
 
-Functional mode holds ``test_mode`` and ``scan_enable`` at 0. Scan shift sets
-both to 1 and runs the shift clock on ``clk`` and ``reg_clk``. Scan capture
+A full load of the chains takes 970 shift cycles, 38.8 us at 25 MHz. The
+approved list has no lockup latch, so chain 7 crosses from the core tree to
+the register tree once, and hold repair covers that step. The scan ports are
+timed at 16 ns each way against the shift clock. In run S5 scan shift had
++16.22 ns of setup slack at ss_100C_1v60 and +0.042 ns of hold slack at
+ff_n40C_1v95, both estimates because they cover paths through the SRAMs.
+Functional mode holds ``test_mode`` and ``scan_enable`` at 0. Scan capture
 is not signed off for this block, so the chip's test program must time its
 capture cycles itself.
 
-9. Obligations of the core and the cache
-========================================
+9. Hand-off views
+=================
+
+``make views`` builds the hand-off views from the final database into
+``build/views/``. The views and how each is made are given in the following
+table.
+
+.. table:: Hand-off views
+
+   =======  ==========================  ====================================================
+   View     Files                       How it is made
+   =======  ==========================  ====================================================
+   GDS      ``lsq.gds``                 the final stage streams the routed DEF with KLayout,
+                                        filling the cells from the kit's cell layouts and
+                                        the SRAM macro's GDS
+   LEF      ``lsq.lef``                 ``write_abstract_lef -bloat_occupied_layers`` in the
+                                        session of the slow corner, with the pins and the
+                                        met5 straps as ``VDD`` and ``VSS`` pins, and the
+                                        obstruction of every layer redrawn as the L
+   Liberty  ``lsq_ss_100C_1v60.lib``,   ``write_timing_model`` in an OpenROAD session with
+            ``lsq_tt_025C_1v80.lib``,   only its corner loaded (the approved cells' view of
+            ``lsq_ff_n40C_1v95.lib``    that corner and the SRAM's typical view), that
+                                        corner's SPEF and the functional SDC, with the
+                                        clocks' source latency at 0
+   netlist  ``lsq.v``                   Verilog of the final database, from the final stage
+   SPEF     ``lsq_ss_100C_1v60.spef``,  the flow's extraction of the final database with the
+            ``lsq_tt_025C_1v80.spef``,  kit's OpenRCX rules fitted to Calibre, maximum RC at
+            ``lsq_ff_n40C_1v95.spef``   ss_100C_1v60, nominal at tt_025C_1v80 and minimum
+                                        at ff_n40C_1v95
+   SDC      ``lsq_func.sdc``,           ``write_sdc`` of the mode's constraints read on the
+            ``lsq_scan_shift.sdc``      final database at ss_100C_1v60 with propagated
+                                        clocks, each port budget written per port against
+                                        a register clock pin at the mean arrival
+   =======  ==========================  ====================================================
+
+Each Liberty view comes from a session with one corner loaded, because with
+several corners loaded every view takes the slow corner's clock-to-output
+and hides hold at the chip level. Every view is made from a copy of the SDC
+without ``set_driving_cell``, because the chip drives the ports with its own
+cells, and the ``buf_4`` of the block's timing would otherwise be counted
+into every arc and again by the chip's driver. The written SDC views name
+the SRAM's library cell with a wildcard library, so that they read with the
+chip's copy of the kit. The Liberty views model the functional mode only.
+The SRAM has a typical timing view only, so every macro-based figure in the
+timing views is an estimate, and the sign-off report marks it as such.
+
+10. Obligations
+===============
+
+10.1 Chip
+---------
+
+The block's timing and behaviour hold only while the chip keeps the
+conditions given in the following table.
+
+.. table:: Chip obligations
+
+   ===  ======================================================================
+   No.  Condition
+   ===  ======================================================================
+   1    ``reg_clk`` is the source of ``clk`` divided by two, and its rising
+        edges reach the pin together with every other rising edge of ``clk``.
+        The difference in arrival between the two pins stays within the clock
+        uncertainty that the block was signed off with (0.38 ns setup, 50 ps
+        hold), or the chip times the block flat from its netlist and SPEF.
+   2    Both clocks run during a reset of either domain.
+   3    Each reset is held low for at least its minimum length and released
+        synchronously to its own clock within its budget. Both instances
+        leave reset on corresponding edges.
+   4    Every port meets the budgets, driver and load of section 4.
+   5    Both ends of every met5 strap are fed, and the chip's drop up to the
+        strap ends and the block's own stay within 3% per rail together.
+   6    No chip cell or wire lies inside the block's outline, the feeds aside.
+   7    ``test_mode`` and ``scan_enable`` are 0 in functional mode. In scan
+        shift both are 1, the shift clock runs on both clock pins and both
+        reset pins are high.
+   ===  ======================================================================
+
+10.2 Core
+---------
 
 The block's behaviour is specified only while its neighbours keep the
 protocol rules of the interface specification. The rules for the core are
@@ -228,45 +422,48 @@ given in the following table.
 
 .. table:: Core obligations
 
-   ====  ======================================================================
-   No.   Rule
-   ====  ======================================================================
-   1     A source holds valid and payload until the handshake.
-   2     ``disp_loads`` is never 3, and no dispatch is offered in a cycle with
-         a flush.
-   3     Each dispatched store gets exactly one ``sta_`` and one ``std_``
-         transfer, in either order, before its commit.
-   4     ``sta_mask`` and ``ldN_mask`` are never zero.
-   5     ``ldN_sq_tail`` is the ``disp_sq_tail`` of the load's dispatch, and
-         ``ldN_lq_index`` is the index allocated to it.
-   6     A load is retired only after its DATA or DATA_ERROR completion, and
-         commit beats retire loads and commit stores in program order. A
-         beat that commits a store is taken only with ``cmt_store_ready``
-         high, and a beat that retires only loads needs ``cmt_ready`` alone,
-         so the core must not hold a load's retirement for a younger store.
-   7     A load completed with status 1 to 4 is issued again, for status 1
-         once the store has its data and for status 2 once the store has
-         left the queue.
-   8     A violation is answered with a flush at ``viol_lq_index`` and
-         ``viol_sq_tail``, because both commit readies stay low until that
-         flush. When a flush in the same or an earlier cycle has already
-         removed the named load, the core drops the violation and does not
-         answer it. It drops a completion of a removed load in the same way.
-   9     A committed store is never flushed.
-   10    Each reset is held low for at least its minimum length.
-   ====  ======================================================================
+   ===  =====================================================================
+   No.  Rule
+   ===  =====================================================================
+   1    A source holds valid and payload until the handshake.
+   2    ``disp_loads`` is never 3, and no dispatch is offered in a cycle with
+        a flush.
+   3    Each dispatched store gets exactly one ``sta_`` and one ``std_``
+        transfer, in either order, before its commit.
+   4    ``sta_mask`` and ``ldN_mask`` are never zero.
+   5    ``ldN_sq_tail`` is the ``disp_sq_tail`` of the load's dispatch, and
+        ``ldN_lq_index`` is the index allocated to it.
+   6    A load is retired only after its DATA or DATA_ERROR completion, and
+        commit beats retire loads and commit stores in program order. A
+        beat that commits a store is taken only with ``cmt_store_ready``
+        high, and a beat that retires only loads needs ``cmt_ready`` alone,
+        so the core must not hold a load's retirement for a younger store.
+   7    A load completed with status 1 to 4 is issued again, for status 1
+        once the store has its data and for status 2 once the store has
+        left the queue.
+   8    A violation is answered with a flush at ``viol_lq_index`` and
+        ``viol_sq_tail``, because both commit readies stay low until that
+        flush. When a flush in the same or an earlier cycle has already
+        removed the named load, the core drops the violation and does not
+        answer it. It drops a completion of a removed load in the same way.
+   9    A committed store is never flushed.
+   10   Each reset is held low for at least its minimum length.
+   ===  =====================================================================
+
+10.3 Cache
+----------
 
 The rules for the data cache are given in the following table.
 
 .. table:: Cache obligations
 
-   ====  ======================================================================
-   No.   Rule
-   ====  ======================================================================
-   1     The cache reads for a load in that load's L0 cycle and answers it
-         exactly three cycles after the ``ldN_`` handshake, with
-         ``dcN_valid`` high and ``dcN_hit`` set or clear. A missing answer
-         counts as a miss, and an answer in any other cycle is ignored.
-   2     A drain taken in cycle d is visible in the response to every load
-         whose L0 is in cycle d + 2 or later.
-   ====  ======================================================================
+   ===  =================================================================
+   No.  Rule
+   ===  =================================================================
+   1    The cache reads for a load in that load's L0 cycle and answers it
+        exactly three cycles after the ``ldN_`` handshake, with
+        ``dcN_valid`` high and ``dcN_hit`` set or clear. A missing answer
+        counts as a miss, and an answer in any other cycle is ignored.
+   2    A drain taken in cycle d is visible in the response to every load
+        whose L0 is in cycle d + 2 or later.
+   ===  =================================================================

@@ -16,8 +16,8 @@ reaches an output through logic alone. A ready output therefore never depends
 on the valid of the same cycle.
 
 The source of a transfer holds valid and payload until the handshake, except
-where this document allows a withdrawal (section 5.5). A ready may rise and fall
-without a transfer.
+where this document allows a withdrawal (section 5.5). A ready may rise and
+fall without a transfer.
 
 The design parameter ``SQ_ENTRIES`` (24 to 40, default 24) sets the store
 queue depth. The load queue always has 48 entries. Queue indices at the ports
@@ -45,8 +45,8 @@ apart. This is how a flush or an age mask tells every entry from none.
 
 Addresses are physical doubleword addresses (``addr[39:3]``). A byte mask
 (``mask[7:0]``) selects the bytes of the doubleword. Bit ``i`` of a mask
-belongs to data bits ``8*i+7`` to ``8*i``. Data is never shifted: byte lanes
-keep their place from store to load and drain.
+belongs to data bits ``8*i+7`` to ``8*i``. Data is never shifted, and byte
+lanes keep their place from store to load and drain.
 
 2. Clocks, resets and modes
 ===========================
@@ -124,6 +124,8 @@ asserted.
 2.3 Modes
 ---------
 
+The two modes are set by the test pins as the following table gives.
+
 .. table:: Modes
 
    ==============  ===============  =================  ==========================
@@ -143,7 +145,8 @@ Scan capture is not a supported mode of this block's sign-off.
 3.1 Dispatch
 ------------
 
-Dispatch allocates load and store entries in program order.
+Dispatch allocates load and store entries in program order. Its ports are
+given in the following table.
 
 .. table:: Dispatch ports
 
@@ -170,6 +173,8 @@ cycle in which it offers a flush.
 3.2 Store address and store data issue
 --------------------------------------
 
+The store address and store data ports are given in the following table.
+
 .. table:: Store issue ports
 
    ==================  ====  ====================  ============================================
@@ -195,7 +200,8 @@ section 4 gives.
 -----------------------------
 
 The two load pipes, N = 0 and 1, are identical and independent except for
-the shared forwarding read port (section 5.3).
+the shared forwarding read port (section 5.3). Their ports are given in the
+following table.
 
 .. table:: Load pipe ports
 
@@ -265,6 +271,8 @@ accepts a load every cycle.
 3.4 Ordering violation
 ----------------------
 
+The violation ports are given in the following table.
+
 .. table:: Violation ports
 
    ====================  ====  ====================  ==========================================
@@ -285,6 +293,8 @@ offered again, and one that finds the same or a younger load is dropped.
 
 3.5 Commit and flush
 --------------------
+
+The commit and flush ports are given in the following table.
 
 .. table:: Commit and flush ports
 
@@ -309,16 +319,16 @@ and a beat retires in program order, so every load and store it retires is
 older than every entry that stays.
 
 A beat is taken in a cycle in which ``cmt_valid`` and ``cmt_ready`` are high
-and, if ``cmt_store`` is set, ``cmt_store_ready`` is high too. Both readies are
-registered. ``cmt_ready`` is high when the core domain is out of reset and no
-violation is held or offered. ``cmt_store_ready`` is high when ``cmt_ready``
-is high and the oldest uncommitted store has finished its address check (the
-cycle after S3) and its data write (the cycle after D2). It is low while no
-dispatched store is uncommitted. A beat that retires
-only loads therefore never waits for a younger store, whose data may come
-from an instruction that runs only once it is the oldest. Once a violation
-is found, both readies stay low until a flush removes the violating load, so
-no load retires while a check against it is being reported.
+and, if ``cmt_store`` is set, ``cmt_store_ready`` is high too. Both readies
+are registered. ``cmt_ready`` is high when the core domain is out of reset
+and no violation is held or offered. ``cmt_store_ready`` is high when
+``cmt_ready`` is high and the oldest uncommitted store has finished its
+address check (the cycle after S3) and its data write (the cycle after D2).
+It is low while no dispatched store is uncommitted. A beat that retires only
+loads therefore never waits for a younger store, whose data may come from an
+instruction that runs only once it is the oldest. Once a violation is found,
+both readies stay low until a flush removes the violating load, so no load
+retires while a check against it is being reported.
 
 A flush removes every LQ entry from ``flush_lq_index`` to the LQ tail and
 every SQ entry from ``flush_sq_index`` to the SQ tail, and sets each tail to
@@ -332,6 +342,8 @@ that have since been allocated again.
 
 3.6 Clocks, resets and test
 ---------------------------
+
+The clock, reset and test ports are given in the following table.
 
 .. table:: Clock, reset and test ports
 
@@ -394,7 +406,8 @@ following table.
    =====  ========================================================================
    Stage  Action
    =====  ========================================================================
-   L0     handshake; the load is visible to the ordering check from the next cycle
+   L0     handshake, and the load is visible to the ordering check from the next
+          cycle
    L1     search of the SQ and forward, merge or replay decision
    L2     the forwarding read address is driven to bank B
    L3     bank B data and the ``dcN_`` response are captured
@@ -408,24 +421,28 @@ in cycle t is offered in cycle t + 5.
 4.2 Store pipes
 ---------------
 
+The stages of the store address and store data pipes are given in the
+following table.
+
 .. table:: Store pipe stages
 
    =====  ========================================================================
    Stage  Action
    =====  ========================================================================
    S0     ``sta_`` handshake
-   S1     check against the LQ; the SQ address is written at the end of the cycle
+   S1     check against the LQ, and the SQ address written at the end of the cycle
    S2     oldest violating load selected
-   S3     ``viol_valid`` can be high; the check is finished at the end of S3
+   S3     ``viol_valid`` can be high, and the check is finished at the end of S3
    D0     ``std_`` handshake
    D1     SEC-DED encode
-   D2     write to both banks; the data-valid bit is set at the end of the cycle
+   D2     write to both banks, and the data-valid bit set at the end of the cycle
    =====  ========================================================================
 
 4.3 Drain
 ---------
 
 Committed stores drain in order, one per cycle while ``drn_ready`` is high.
+The drain ports are given in the following table.
 
 .. table:: Drain ports
 
@@ -506,35 +523,35 @@ REPLAY_BANK. The port is granted in L2.
 
 In S1 the store address is compared with every LQ entry of a load that is
 younger than the store and has been issued (the LQ entry is visible from the
-cycle after the load's L0). A load is reported if any of its bytes overlap the
-store's bytes, unless every overlapping byte was forwarded from a store
+cycle after the load's L0). A load is reported if any of its bytes overlap
+the store's bytes, unless every overlapping byte was forwarded from a store
 younger than the checking store. That age is counted back from the load's SQ
-tail, not from the SQ head, because the forwarding store may have drained and
-left the queue, and its index may have been allocated again. The forwarding record of a load is visible
-to the check from the cycle after its L1. In the cycle of the load's L1 the
-check takes the load as having read every byte from the cache.
+tail, not from the SQ head, because the forwarding store may have drained
+and left the queue, and its index may have been allocated again. The
+forwarding record of a load is visible to the check from the cycle after its
+L1. In the cycle of the load's L1 the check takes the load as having read
+every byte from the cache.
 
 A load whose completion was a replay is no longer reported once that
 completion has been decided (end of L1 for REPLAY_DATA and REPLAY_MULTI, end
-of L2 for REPLAY_BANK, end of L4 for REPLAY_MISS). A check before that may report it.
-Of all loads that one check finds, the oldest is reported.
+of L2 for REPLAY_BANK, end of L4 for REPLAY_MISS). A check before that may
+report it. Of all loads that one check finds, the oldest is reported.
 
 5.5 Flush
 ---------
 
-A flush accepted in cycle t removes, at the end of cycle t, the entries given
-in section 3.5 and everything in flight that belongs to them. These are loads
-in L0 to L5 (the ``ldN_`` handshake of cycle t included), their completions
-in the buffers (offered or not), the held violation if it names a removed
-load, check results in S1 to S3 that name a removed load, and stores in S0 to
-S3 and D0 to D2 (the ``sta_`` and ``std_`` handshakes of cycle t included).
-A check in S1 to S3 whose store the flush keeps, and that finds a load older
-than ``flush_lq_index``, keeps that result and reports it as if no flush had
-come.
-From cycle t + 1 no ``cmpN_`` or ``viol_`` output names a removed load. This is
-the one case in which an offered ``cmpN_`` or ``viol_`` can be withdrawn
-without a handshake. A completion or violation that is taken in cycle t
-itself is delivered.
+A flush accepted in cycle t removes, at the end of cycle t, the entries
+given in section 3.5 and everything in flight that belongs to them. These
+are loads in L0 to L5 (the ``ldN_`` handshake of cycle t included), their
+completions in the buffers (offered or not), the held violation if it names
+a removed load, check results in S1 to S3 that name a removed load, and
+stores in S0 to S3 and D0 to D2 (the ``sta_`` and ``std_`` handshakes of
+cycle t included). A check in S1 to S3 whose store the flush keeps, and that
+finds a load older than ``flush_lq_index``, keeps that result and reports it
+as if no flush had come. From cycle t + 1 no ``cmpN_`` or ``viol_`` output
+names a removed load. This is the one case in which an offered ``cmpN_`` or
+``viol_`` can be withdrawn without a handshake. A completion or violation
+that is taken in cycle t itself is delivered.
 
 5.6 Requests that meet
 ----------------------

@@ -24,7 +24,7 @@ error. The pipeline model (``model/pipeline.m``) advances one clock cycle per
 rule. It holds both load pipes from L1 to the completion buffer, the store
 address pipe S1 to S3, the store data pipe D1 and D2, the drain ages, the held
 violation and the registered commit ready, with only the stalls and bypasses
-of the plan.
+of the specification.
 
 The models are built and run by ``make -C model``. Rumur's C output is
 compiled with ``-O2 -mcx16`` and run on two threads. A run fails on an
@@ -193,12 +193,12 @@ with ``cmt_ready`` keeping the violation condition. The constant is
 ---------------------------------------
 
 The core takes a violation on load B and will answer it with a flush at B.
-Before that flush a flush at an older point removes B, for a branch or for an
-older violation. The core then flushes at B's index, which lies beyond the LQ
-tail, and the message model stops on "flush LQ index outside the queue". If B's
-entry has been dispatched again in between, the flush removes an innocent
-load. Section 5.5 also delivers a violation taken in the cycle of a flush that
-removes its load, which the pipeline model exercises.
+Before that flush a flush at an older point removes B, for a branch or for
+an older violation. The core then flushes at B's index, which lies beyond
+the LQ tail, and the message model stops on "flush LQ index outside the
+queue". If B's entry has been dispatched again in between, the flush removes
+an innocent load. Section 5.5 also delivers a violation taken in the cycle
+of a flush that removes its load, which the pipeline model exercises.
 
 The specification must say that the core drops a violation, and does not
 answer it, when a flush in the same or an earlier cycle removed the named

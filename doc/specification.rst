@@ -133,13 +133,13 @@ twice) are given in the following table.
    Total                                                                          8,122   64,921
    ==========================  =================================================  ======  ======
 
-The flop count is close to the plan's 8,400, but the cell count is more than
-twice the plan's 29,000 synthesized cells. The store searches, the load
-queue, the order check and the drain account for most of the difference,
-each at two to five times its estimate. Run P4, before the tie cells were
-split, placed 62,281 cells.
+The flop count is close to the estimate of 8,400, but the cell count is more
+than twice the estimated 29,000 synthesized cells. The store searches, the
+load queue, the order check and the drain account for most of the
+difference, each at two to five times its estimate. Run P4, before the tie
+cells were split, placed 62,281 cells.
 
-Against the statement of work's 35,000 cells, ``SQ_ENTRIES`` is set to 24,
+Against the required 35,000 cells, ``SQ_ENTRIES`` is set to 24,
 the smallest accepted depth. The placed count at 24 entries has not been
 measured yet. The 24-entry synthesis (RTL 1552eb9) has 51,211 instances
 against 58,338 for run P5, and P5 scaled by that ratio gives about 57,000
@@ -459,9 +459,9 @@ the sign-off configuration are written from the grid by
 ``make power-sources``.
 
 The static drop is limited to 3% per rail, taken as 48 mV of the 1.60 V slow
-corner. The plan estimated 30 mW for the six macros (5 mW each) and 20 mW for
-the logic. At the measured cell count the logic may be nearer 35 mW, which
-gives 19 mW/mm2 over the 3.42 mm2 core. The grid is sized for
+corner. The first estimate was 30 mW for the six macros (5 mW each) and
+20 mW for the logic. At the measured cell count the logic may be nearer
+35 mW, which gives 19 mW/mm2 over the 3.42 mm2 core. The grid is sized for
 J = 30 mW/mm2, drawn at 1.60 V (18.8 mA/mm2). A strap fed at both ends and
 loaded evenly drops most at its middle, by J x p x L2 x Rs / (8 x w) for a
 strap of length L, width w and pitch p. The resulting drops at 24 entries
@@ -524,10 +524,11 @@ AND-OR logic and not as multiplexers.
 ---------------
 
 The L1 search must close in one 12.66 ns cycle at ss_100C_1v60 with scan
-flops. The budget below is the one for a full 37-bit compare in L1, from
-before the split of section 4.1, and the RTL now has the shorter path. From the period, 0.38 ns of uncertainty and 0.47 ns of setup leave
-11.81 ns, and the 5% late derate on the data path leaves
-11.81 / 1.05 = 11.25 ns from the launching clock pin. The path is given,
+flops. The budget below is for a full 37-bit compare in L1, and the split
+compare of section 4.1 gives the RTL a shorter path. From the period,
+0.38 ns of uncertainty and 0.47 ns of setup leave 11.81 ns, and the 5% late
+derate on the data path leaves 11.81 / 1.05 = 11.25 ns from the launching
+clock pin. The path is given,
 level by level with slews carried from level to level, in the following
 table.
 
@@ -603,19 +604,18 @@ The tightest input is the load issue, which in L0 also decodes the age mask
 (about 1.5 ns) and compares address bits 39:16 with every entry (about
 2.7 ns with the fan-out of section 8.2). Both fit in 5.82 ns with the pins
 within 500 um of the L0 registers. The scan budgets (40% of the shift
-period) and the 0 ns minimum are this plan's own, because the statement of
-work gives none.
+period) and the 0 ns minimum delay are the specification's budgets.
 
-8.5 Milestones and repair
--------------------------
+8.5 Placement slack target and repair
+-------------------------------------
 
-Placed slack at the slow corner must be no worse than -0.63 ns (5% of the
-period) before routing starts. Run P4 reached -0.368 ns and run P5
--0.129 ns (TNS -0.300 ns, nine endpoints), so the milestone is met at 32
-entries. The placement of RTL 1552eb9 at 24 entries ended detailed
-placement at +0.02 ns by the stage's own estimate, after repair had fixed
-one path to ``cmt_store_ready`` (-0.604 ns before repair). Its placed
-report has not been written yet. Hold buffers stay under 8% of the cell area, which is about
+The flow's target for placed slack at the slow corner is -0.63 ns (5% of the
+period) or better before routing starts. Run P4 reached -0.368 ns and run P5
+-0.129 ns (TNS -0.300 ns, nine endpoints), so the target is met at 32
+entries. The placement of RTL 1552eb9 at 24 entries ended detailed placement
+at +0.02 ns by the stage's estimate, after repair had fixed one path to
+``cmt_store_ready`` (-0.604 ns before repair). Its placed report has not
+been written. Hold buffers stay under 8% of the cell area, which is about
 43,300 um2 at the 541,791 um2 of run P5. No delay cell is approved, so hold
 is repaired with buffers only.
 

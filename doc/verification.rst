@@ -251,15 +251,15 @@ takes about four minutes on two threads.
 ===========================
 
 ``make function`` runs ``signoff run signoff/lsq.toml --only
-lock,design,bench,coverage,mutants``. The design check reads ``design.json`` and the
-rules of the testbench (at most twelve runs, no parameter override, no access
-inside the design, no DPI and no file writes). The bench check runs the
-twelve runs on the RTL and reports their ``FIGURE`` lines, which the goals
-check of a full run holds to the throughput goals of the sign-off limits. The mutants check plants faults in the RTL and
-counts the ones that some run catches, over all logic and over control
-logic. Coverage of lines and branches is part of CI since RTL freeze, and
-``make signoff`` runs it with every other check, including the testbench on
-the netlists.
+lock,design,bench,coverage,mutants``. The design check reads ``design.json``
+and the rules of the testbench (at most twelve runs, no parameter override,
+no access inside the design, no DPI and no file writes). The bench check
+runs the twelve runs on the RTL and reports their ``FIGURE`` lines, which
+the goals check of a full run holds to the throughput goals of the sign-off
+limits. The mutants check plants faults in the RTL and counts the ones that
+some run catches, over all logic and over control logic. Coverage of lines
+and branches is part of CI since RTL freeze, and ``make signoff`` runs it
+with every other check, including the testbench on the netlists.
 
 Every run also holds the drain outputs to their last offer while
 ``drn_valid`` is low. A run of the design, bench, coverage and mutants checks
@@ -327,32 +327,9 @@ once on a damaged copy, by a fault entry of the sign-off configuration or a
                              of each excluded kind                                 netlist
    ========================  ====================================================  ===========
 
-The SDCs set no slew limit on clock paths, so there is no clock slew check of
-the project's own.
-
-The results so far are given in the following table. The final database
-and netlist do not exist yet, so the checks that read them were run on the
-globally routed database of run G3 and its netlist instead.
-
-.. table:: Own check results
-
-   ========================  ==============================  ===================================
-   Target                    Input                           Result
-   ========================  ==============================  ===================================
-   ``check-scan``            placed netlist of run P5        pass, 8 chains, 8,122 flops, 1,010
-                                                             to 1,016 a chain, 0 mismatches
-                                                             in 8,174 bits
-   ``check-xprop``           RTL 1552eb9                     pass, 0 unknown outputs over 978
-                                                             core cycles and 14 transfers
-   ``check-cells`` script    placed netlist of run P5        pass, 94,982 kit instances, 0
-                                                             excluded
-   ``check-scan``            netlist of run G3, with the     pass, 8 chains, 7,758 flops, 0
-                             clock tree                      mismatches in 7,802 bits
-   ``check-hold-share``      database of run G3              pass, 1,596 buffers, 1.48% of
-                                                             541,164 um2
-   ``check-utilization``     database of run G3              50.4% of the L core
-   ``check-cells-final``     netlist of run G3               pass, 0 excluded
-   ========================  ==============================  ===================================
+The results of these checks on the final database and netlist of run R3
+are given in the sign-off report, section "Own checks". The SDCs set no slew
+limit on clock paths, so there is no clock slew check of the project's own.
 
 7. Continuous integration
 =========================

@@ -56,6 +56,7 @@ proc load_stage {odb {mode flow} {corners slow}} {
   set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8}]
 
   source $platform_dir/setRC.tcl
+  foreach name $names { correlate_rc $name }
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
   }
@@ -64,6 +65,47 @@ proc load_stage {odb {mode flow} {corners slow}} {
   # alike. At 55 to 65% local density the store search cluster left the
   # router 31,000 met1 shorts after two iterations.
   set_placement_padding -global -left 1 -right 1
+}
+
+# ------------------------------------------------------------------------------
+# Wire RC correlation
+# ------------------------------------------------------------------------------
+
+# The platform's layer RC is one nominal set for every corner. Against the
+# project's own extraction of run R3 (maximum RC at ss_100C_1v60, minimum at
+# ff_n40C_1v95, 300 nets over 150 um), global-route estimates were low by a
+# median of 1.31 in resistance and 1.18 in capacitance at the slow corner,
+# and placement estimates by 1.42 and 1.31. The 340 slew misses of run S4
+# lay on such nets. Each corner's layer RC and signal wire RC are scaled by
+# the measured ratio, so that every repair sees the extracted wire. Clock
+# wires keep the platform's met3 estimate, to which the tree and its leaf
+# repair are tuned, and which the clock slew at sign-off bears out.
+set rc_scale [dict create \
+  ss_100C_1v60 {layer_r 1.35 layer_c 1.20 wire_r 1.42 wire_c 1.31} \
+  ff_n40C_1v95 {layer_r 0.92 layer_c 0.94 wire_r 1.00 wire_c 1.05}]
+
+proc correlate_rc {corner} {
+  global platform_dir rc_scale
+  if {![dict exists $rc_scale $corner]} return
+  set scale [dict get $rc_scale $corner]
+  set setrc [open $platform_dir/setRC.tcl]
+  set layer_rc [dict create]
+  while {[gets $setrc line] >= 0} {
+    if {[regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)} $line -> layer cap res]} {
+      dict set layer_rc $layer [list $res $cap]
+      set_layer_rc -corner $corner -layer $layer \
+        -resistance [expr {$res * [dict get $scale layer_r]}] \
+        -capacitance [expr {$cap * [dict get $scale layer_c]}]
+    } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via res]} {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$res * [dict get $scale layer_r]}]
+    }
+  }
+  close $setrc
+  if {![dict exists $layer_rc met1]} { error "correlate_rc: no RC for met1 in the platform" }
+  lassign [dict get $layer_rc met1] res cap
+  set_wire_rc -signal -corner $corner \
+    -resistance [expr {$res * [dict get $scale wire_r]}] \
+    -capacitance [expr {$cap * [dict get $scale wire_c]}]
 }
 
 # Cells added since the grid was built join the supply nets here

@@ -154,11 +154,14 @@ global_connect
 # corner on placement estimates (0.18 ns left 148 ps at the typical corner
 # after global routing, too near the limit) gets its register sinks split
 # into groups of at most leaf_group_size within leaf_group_span, each behind
-# a new clock buffer. On a gated leaf net this puts part of the flops a
-# stage behind their siblings (port skew 0.54 ns in run S3). Cloning the
+# a new clock buffer. Repairing only the slow nets of the gated trees put
+# the flops of some gates a stage behind those of the others (port skew
+# 0.545 ns in run S4, on the registers of store queue entry 2). Cloning the
 # leaf drivers instead moved the wire load onto the gated trees' root nets
 # (0.62 pF at 0.93 ns of slew, hold -0.11 ns at ss_100C_1v60 after routing,
-# run R2), so the buffers stay.
+# run R2). Every leaf net below a clock gate therefore gets leaf buffers,
+# slow or not, so that all gated flops stay at one depth, and the branch
+# balance below evens out gated against ungated flops.
 set leaf_slew_limit 0.15
 set leaf_group_size 8
 set leaf_group_span [expr {40 * $dbu}]
@@ -171,6 +174,23 @@ proc clock_pin_of {inst} {
 proc register_clock_pin {iterm} {
   return [expr {[[$iterm getMTerm] getName] eq "CLK"
     && [regexp {^sky130_fd_sc_hd__s?e?df} [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# True when a clock gate lies above the net
+proc below_gate {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {[clock_gate $driver]} { return 1 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
 }
 
 proc leaf_groups {sinks span size} {
@@ -203,6 +223,7 @@ estimate_parasitics -placement
 
 set leaf_index 0
 set leaf_nets 0
+set gated_leaf_nets 0
 foreach net [$block getNets] {
   set driver ""
   set sinks {}
@@ -213,14 +234,16 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || ![clock_buffer $driver] || ![llength $sinks]} continue
+  if {$driver eq "" || !([clock_buffer $driver] || [clock_gate $driver]) || ![llength $sinks]} continue
   set worst 0.0
   foreach iterm $sinks {
     set slew [get_property [clock_pin_of [$iterm getInst]] slew_max_rise]
     if {$slew > $worst} { set worst $slew }
   }
-  if {$worst <= $leaf_slew_limit} continue
+  set gated [below_gate $net]
+  if {$worst <= $leaf_slew_limit && !$gated} continue
   incr leaf_nets
+  incr gated_leaf_nets $gated
   set groups [leaf_groups $sinks $leaf_group_span $leaf_group_size]
   foreach group $groups {
     set xs [lmap entry $group { lindex $entry 1 }]
@@ -236,7 +259,7 @@ foreach net [$block getNets] {
   puts [format "cts: leaf repair on %s, %d register pins up to %.3f ns, %d new leaf buffers" \
     [$net getName] [llength $sinks] $worst [llength $groups]]
 }
-puts "cts: leaf repair added $leaf_index buffers on $leaf_nets nets"
+puts "cts: leaf repair added $leaf_index buffers on $leaf_nets nets, $gated_leaf_nets of them below clock gates"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
@@ -250,9 +273,6 @@ estimate_parasitics -placement
 # flops get a much shorter tree than core_clk's eight thousand. Each branch
 # is brought to the latest one's mean insertion delay at the slow corner by
 # clock buffers in series at its root, because the three are timed together.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Registers of one branch: core_clk with no gate, core_clk behind a gate, reg_clk
 proc branch_of {inst} {

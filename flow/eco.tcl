@@ -49,7 +49,7 @@ if {[misses] == 0} {
 }
 
 # ------------------------------------------------------------------------------
-# Repair
+# Repair on extraction
 # ------------------------------------------------------------------------------
 
 remove_fillers
@@ -60,6 +60,157 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+
+# Pins over a tightened slew limit on the extracted parasitics. The SDC's
+# own limit is read again afterwards.
+proc extracted_slew_violators {limit} {
+  global reports eco_from
+  set report $reports/${eco_from}_slew.rpt
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $report
+  set pins {}
+  set listing [open $report]
+  while {[gets $listing line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $listing
+  return $pins
+}
+
+# Largest total load of a net over the loaded corners, in pF
+proc net_load {net} {
+  # the body runs in the scope of with_output_to_variable, so the name goes in as a word
+  with_output_to_variable report [list report_net -digits 5 [get_full_name $net]]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+    error "eco: no load in report_net for [get_full_name $net]"
+  }
+  return [expr {$high eq "" ? $low : $high}]
+}
+
+proc db_net_of {name} {
+  global block
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {$net eq ""} { return NULL }
+  return [sta::sta_to_db_net $net]
+}
+
+proc pin_location {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The repair below runs on estimates, which the resizer gets right for new
+# nets but not for the detours that routing takes around the SRAMs. Nets
+# whose extracted slew at the slow corner lies within 10% of the limit are
+# mended here first, without new parasitics: a long net gets a buffer
+# halfway between its driver and its loads, and a short one a larger
+# driver. Read-data pins of the SRAMs within 10% of their Liberty load get a
+# buffer beside the pin.
+set slew_nets [dict create]
+foreach pin [extracted_slew_violators 0.675] {
+  set net [db_net_of $pin]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set slew_nets [$net getName] $net }
+}
+source $func_sdc
+unset_case_analysis [get_ports {test_mode scan_enable}]
+
+# Liberty load limit of the SRAM read-data pins, in pF
+set sram_load_limit 0.02756
+set sram_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^dout[01]} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] < 2} continue
+    set load [net_load [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]]
+    set worst [expr {max($worst, $load)}]
+    if {$load > 0.9 * $sram_load_limit} { dict set sram_nets [[$iterm getNet] getName] [$iterm getNet] }
+  }
+  puts [format "eco: %s worst read-data load %.2f fF, %.0f%% of the limit" \
+    [$inst getName] [expr {$worst * 1e3}] [expr {100 * $worst / $sram_load_limit}]]
+}
+puts "eco: [dict size $slew_nets] nets within 10% of the slew limit, [dict size $sram_nets] SRAM read-data nets within 10% of the load limit on extraction"
+
+set split 0
+set upsized 0
+foreach {name net} $slew_nets {
+  set source {}
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set source [pin_location $iterm]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set source [pin_location $bterm] }
+  }
+  if {$source eq "" || ![llength $loads]} continue
+  lassign $source sx sy
+  set lx 0
+  set ly 0
+  set far 0
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    set lx [expr {$lx + $x}]
+    set ly [expr {$ly + $y}]
+    set far [expr {max($far, abs($x - $sx) + abs($y - $sy))}]
+  }
+  set lx [expr {double($lx) / [llength $loads]}]
+  set ly [expr {double($ly) / [llength $loads]}]
+  if {$far > 200 * $dbu || $driver eq ""} {
+    set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -buffer_name eco_split_$split -net_name eco_split_$split \
+      -location [list [expr {($sx + $lx) / 2 / $dbu}] [expr {($sy + $ly) / 2 / $dbu}]]
+    incr split
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> base drive]} continue
+  foreach larger {1 2 4 6 8 12 16} {
+    if {$larger <= $drive} continue
+    if {[get_lib_cells -quiet */${base}_$larger] eq ""} continue
+    $driver swapMaster [[ord::get_db] findMaster ${base}_$larger]
+    incr upsized
+    break
+  }
+}
+
+set sram_buffers 0
+foreach {name net} $sram_nets {
+  set pins {}
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$source eq "" || ![llength $pins]} continue
+  lassign [pin_location $source] x y
+  set macro [[$source getInst] getBBox]
+  set offset [expr {12 * $dbu}]
+  set by [expr {$y <= ([$macro yMin] + [$macro yMax]) / 2 ? [$macro yMin] - $offset : [$macro yMax] + $offset}]
+  insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_2 \
+    -buffer_name eco_sram_$sram_buffers -net_name eco_sram_$sram_buffers \
+    -location [list [expr {double($x) / $dbu}] [expr {double($by) / $dbu}]]
+  incr sram_buffers
+}
+puts "eco: $split long nets split, $upsized drivers upsized, $sram_buffers SRAM read-data buffers"
+
+# ------------------------------------------------------------------------------
+# Repair on estimates
+# ------------------------------------------------------------------------------
 
 # Nets that repair creates have no extracted parasitics, and with the SPEF
 # as the only source the resizer saw them as bare pins: its long-wire

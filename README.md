@@ -13,19 +13,21 @@ whose northeast notch holds the data cache's tag array.
 
 The block is **not signed off**. The latest whole sign-off run (S5, on the
 final database of run R3, figures recorded in `runs/signoff.csv`) ends
-SIGNOFF OPEN: every check passes but three, which stand in
-`signoff/pending`. They are slew on 340 pins at ss_100C_1v60 (worst
-0.98 ns against 0.75 ns), one SRAM read-data pin 0.7 fF over its Liberty
-load, and port skew at ss_100C_1v60 (0.545 ns against 0.5 ns on three SQ
-address registers). Setup is met at every corner in both modes (+0.160 ns
-at ss_100C_1v60) and so is hold (+0.042 ns at ff_n40C_1v95). DRC, LVS,
-antenna, IR drop, equivalence to the RTL, gate-level simulation, mutants,
-coverage, faults and the project's own checks pass. R3 was built by make on
-a fresh clone from synthesis to GDS; its first ECO round ran from the
-committed script outside make, at six threads instead of eight
-(runs/r1_release.rst). The figures below come from the flow at commit
-07ab901 and from sign-off runs on commit 0a835ee, S5 with the pending list
-of the commit that follows it.
+SIGNOFF OPEN. Every check passes but two, clocks and electrical, whose
+misses stand in the three rows of `signoff/pending`. They are slew on 340
+pins at ss_100C_1v60 (worst 0.98 ns against 0.75 ns), one SRAM read-data
+pin 0.7 fF over its Liberty load, and port skew at ss_100C_1v60 (0.545 ns
+against 0.5 ns on three SQ address registers). Setup is met at every corner
+in both modes (+0.160 ns at ss_100C_1v60) and so is hold (+0.042 ns at
+ff_n40C_1v95). DRC, LVS, antenna, IR drop, equivalence to the RTL,
+gate-level simulation, mutants, coverage, faults and the project's own
+checks pass. Every check of S5, with its figure, is listed in the
+[sign-off report](doc/signoff.rst). R3 was built by make on a fresh clone
+from synthesis to GDS, except that its first ECO round ran from the
+committed script outside make, at six threads instead of eight (run record
+of R1 to R3, section "Run R3: ECO on estimates"). The figures below come
+from the flow at commit 07ab901 and from sign-off runs on commit 0a835ee,
+S5 with the pending list of the commit that follows it.
 
 ## Targets and results
 
@@ -39,7 +41,7 @@ final database, S5 after the pending list was brought up to date.
 | Core clock, setup at ss_100C_1v60, 5% OCV | 12.66 ns, slack >= 0 | +0.160 ns | S4 | met, not signed off |
 | Hold at every corner, both modes | slack >= 0 | +0.042 ns at ff_n40C_1v95 | S4 | met, not signed off |
 | Scan shift setup and hold | slack >= 0 | +16.22 ns setup at ss, +0.042 ns hold at ff | S5 | met, not signed off |
-| Placed slack milestone | >= -0.63 ns | +0.02 ns placed, +0.048 ns after the clock tree | P7, C2 | closed |
+| Placement slack target of the flow | >= -0.63 ns | +0.02 ns placed, +0.048 ns after the clock tree | P7, C2 | closed |
 | Loads per cycle (workload) | >= 1.95 | 1.991 | S4 | closed |
 | Stores per cycle | >= 0.98 | 0.995 | S4 | closed |
 | Drains per cycle | >= 0.98 | 0.995 | S4 | closed |
@@ -50,12 +52,12 @@ final database, S5 after the pending list was brought up to date.
 | Synthesized cells (size check) | at most 70,050 | 51,205 | S4 | closed |
 | Placed cells | about 35,000 (estimate) | 63,031 in the final database at 24 SQ entries | R3 | estimate corrected, see below |
 | Starting utilization | 45% | 44.8% at the floorplan | P7 | closed |
-| Utilization over the L core | | 51.1% (cells, taps, macros); the command reports 38.4% over the bounding box | R3 own check; S5 | |
+| Utilization over the L core | | 51.1% of the L core (cells, taps and macros), 38.4% over the bounding box by the sign-off command | R3 own check, S5 | |
 | Outline | L, 2:1 less the northeast quarter | six-vertex die polygon, 3,060 x 1,530 um | P7 | closed |
 | Routing | met1 to met4 for signals, no marker | no marker, no open or short, no antenna | S4 | met, not signed off |
-| DRC, LVS | clean | pass (236 rules; LVS with the SRAMs as black boxes) | S4 | met, not signed off |
+| DRC, LVS | clean | pass (236 rules, LVS with the SRAMs as black boxes) | S4 | met, not signed off |
 | Static IR drop | within 3% per rail | 0.42% (7.5 mV) with 5 mW per macro, fed at the 110 strap ends per net | S5 | met, estimate |
-| Power | | 120.6 mW on the workload (estimate: typical-only macros) | S4 | |
+| Power | | 120.6 mW on the workload (estimate, typical-only macros) | S4 | |
 | Clock slew at typical | at most 150 ps | 115 ps worst register clock pin | S5 | met, not signed off |
 | Port register skew | within 500 ps of the mean | 545 ps on 3 of 1,127 registers | S4 | open |
 | Slew and capacitance | Liberty and SDC limits | 340 slew misses and 1 capacitance miss at ss | S4 | open |
@@ -63,9 +65,9 @@ final database, S5 after the pending list was brought up to date.
 | Excluded cells | none in the final netlist | 0 | R3 own check | met, not signed off |
 | Scan | eight chains | 8 chains, 7,758 flops, shift simulation with 0 mismatches | R3 own check | met, not signed off |
 | Unknown control outputs after reset | none | 0 | own check | met |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (28 checks pass; clocks and electrical open), three misses in `signoff/pending` | S5 | open |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (28 checks pass, clocks and electrical open), three misses in `signoff/pending` | S5 | open |
 
-The statement of work plans about 35,000 cells. The first placement at 32
+The required size is about 35,000 cells. The first placement at 32
 store entries held 62,000 cells, so `SQ_ENTRIES` was set to 24, the smallest
 accepted depth. At 24 entries the design still places about 63,000 cells,
 mainly in the load queue, the ordering check and the two store searches. The
@@ -79,32 +81,38 @@ final layout, so no own clock-slew script was written.
 
 ### RTL freeze
 
-The RTL is frozen at commit 2b1ef07: `rtl/` and `rtl/files.f` have not
+The RTL is frozen at commit 2b1ef07. `rtl/` and `rtl/files.f` have not
 changed since, and every run from P7 on was built from it. Later RTL changes
-need a reason from a report, a review or a failing test. The final database
-of run R3 holds 565,865 um2 of standard cells (63,031 cells, taps and fill
-aside) and 1,144,275 um2 of SRAM macros (six of 479.78 x 397.5 um).
-At 45% utilization these need a core of 3.80 mm2. The L core of the current
-outline is 3.42 mm2, on which R3 reaches 51.1%, and routes without a
-marker, so the outline is kept.
+need a reason from a report, a review or a failing test.
 
-### Closed and open
+The die is sized at 45% starting utilization of the frozen netlist at the
+floorplan, which gives 44.8% in run P7. Taps, repair, the clock trees and
+hold buffers bring it to 51.1% in the final database of run R3
+(565,865 um2 of standard cells, 36,032 um2 of taps and 1,144,275 um2 of
+SRAM macros over the 3,415,215 um2 L core), which routes without a marker.
+The outline is now a goal in the specification's limits, which hold
+`die_area_um2`, the bounding box of the L, to at most 4.70e6 um2. S5 did
+not check that goal, and its die area was 4,681,800 um2.
 
-Closed: the specification and interface, the review record, the two Murphi
-models, the reference model and the testbench with the stated throughput,
-mutants and coverage, the approved-cell views and their check, the
-constraints of both modes, the flow from synthesis to GDS by make with the
-scan chains, clock trees, routing, two ECO rounds and the final stage, the
-hand-off views (`make views`), and the project's own checks in
-`make signoff`. CI runs the function checks with coverage, the flow through
-global placement with the floorplan check and the early sign-off.
+### State
 
-Open, each in `signoff/pending`: slew on long nets that the ECO sizes on
-placement estimates, one SRAM read-data pin's load, and port skew on
-three SQ address registers behind the clock leaf repair's buffers. A driver
-upsizing on extracted slew was tried outside the flow and stopped on an
-OpenSTA error (STA-2204), so it is not part of it. The design is flat, so the
-sign-off command's flat timing across a hierarchy does not apply to it.
+The specification, the interface, the review record, the two Murphi models,
+the reference model and the testbench are complete, and the testbench meets
+the stated throughput, mutant and coverage figures. The approved-cell views
+and their check, the constraints of both modes, the flow from synthesis to
+GDS by make (scan chains, clock trees, routing, two ECO rounds and the final
+stage), the hand-off views (`make views`) and the project's own checks in
+`make signoff` are complete too. CI runs the function checks with coverage,
+the flow through global placement with the floorplan check, and the early
+sign-off.
+
+Three misses stand open in `signoff/pending`. They are slew on long nets
+that the ECO sizes on placement estimates, the load on one SRAM read-data
+pin, and port skew on three SQ address registers behind buffers of the
+clock leaf repair. A driver upsizing on extracted slew was tried outside the
+flow and stopped on an OpenSTA error (STA-2204), so the flow does not
+contain it. The design is flat, so the sign-off command's flat timing
+across a hierarchy does not apply to it.
 
 ## Building and testing
 
@@ -117,7 +125,7 @@ checks (`make function`), the flow from synthesis through global placement with 
 checks (`make ci-flow`) and the early sign-off of the placed database
 (`make ci-early`).
 
-Other targets:
+The other targets are given in the following table.
 
 | Target | What it does |
 |---|---|
@@ -125,7 +133,7 @@ Other targets:
 | `make model` | builds and runs the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement and repair |
 | `make final` | clock trees, routing, two ECO rounds and the final database and GDS |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks, with `SIGNOFF_FLAGS=--record` to record the figures |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 
 ## Tools
@@ -137,14 +145,16 @@ KLayout, Python 3 and GNU make, with the sky130A kit and its SRAM macros under
 
 ## Layout of the repository
 
+The folders of the repository are given in the following table.
+
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
+| `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
 | `tb/`, `tests/cases/` | the testbench and its generated cases |
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS |
 | `scripts/` | approved-cell views, floorplan check and the own sign-off checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, models, review record, integration, verification |
+| `doc/` | specification, interface, models, review record, integration, verification, sign-off report |
 | `runs/` | the run table, run records, pictures and report excerpts |
