@@ -45,7 +45,7 @@ approved: $(APPROVED) $(PLATFORM_BUILD)/sky130hd/config.mk
 $(APPROVED): scripts/approved_cells.py
 	$(PYTHON) scripts/approved_cells.py --out $(PLATFORM_BUILD)
 
-# ORFS reads a copy of its platform whose config.mk swaps in the approved views
+# Platform copy with the approved views
 $(PLATFORM_BUILD)/sky130hd/config.mk: flow/platform.mk $(APPROVED)
 	mkdir -p $(@D)
 	for entry in $(FLOW_HOME)/platforms/sky130hd/*; do \
@@ -57,7 +57,7 @@ $(PLATFORM_BUILD)/sky130hd/config.mk: flow/platform.mk $(APPROVED)
 check-cells: $(ORFS_RESULTS)/1_2_yosys.v $(APPROVED)
 	$(PYTHON) scripts/check_cells.py $<
 
-# The bad netlist holds one cell of each excluded kind
+# Excluded cells must fail
 check-cells-catches: $(APPROVED)
 	@if $(PYTHON) scripts/check_cells.py tests/cases/excluded_cells.v; then \
 	  echo "check-cells-catches: excluded cells were not caught"; exit 1; \
@@ -135,8 +135,8 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func scan_shift
 VIEW_STAGE    = VIEWS=$(abspath $(VIEWS)) ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/views.tcl
 
-# Each Liberty view comes from a session with one corner loaded. Every view
-# is written from the SDC less set_driving_cell (flow/views.tcl).
+# Each view comes from an OpenROAD run with one corner loaded, and from the
+# SDC less set_driving_cell (the Liberty views less set_load as well)
 views: $(FLOW_BUILD)/6_final.odb flow/views.tcl
 	mkdir -p $(VIEWS)/logs
 	for corner in $(VIEW_CORNERS); do \
@@ -154,12 +154,11 @@ views: $(FLOW_BUILD)/6_final.odb flow/views.tcl
 
 .PHONY: check-views check-views-catches picture
 
-# The LEF's outline and pins against the database, and the port arcs of each
-# Liberty view against flat timing of the netlist and its SPEF
+# Views against the final database
 check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --odb $(FLOW_BUILD)/6_final.odb --threads $(THREADS)
 
-# A copy with one pin moved, one pin dropped and one arc 50 ps late must fail
+# Spoiled views must fail
 check-views-catches:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --odb $(FLOW_BUILD)/6_final.odb --threads $(THREADS) \
 	  --spoil $(VIEWS)/spoiled; \
@@ -169,13 +168,13 @@ check-views-catches:
 PICTURE      ?= $(VIEWS)/lsq_units.png
 PICTURE_LEFS := $(PLATFORM_BUILD)/sky130hd/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_BUILD)/sky130_fd_sc_hd_approved.lef,$(PLATFORM_BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
-# Final layout with its cells coloured by unit, 900 pixels wide
+# Unit picture
 picture: $(FLOW_BUILD)/6_final.odb flow/picture.py
 	mkdir -p $(dir $(PICTURE))
 	klayout -zz -r flow/picture.py -rd layout=$(FLOW_BUILD)/6_final.def -rd lefs=$(PICTURE_LEFS) \
 	  -rd png=$(PICTURE) -rd width=900
 
-# Insertion delay, skew and SRAM read-data loads, one corner a session
+# Insertion delay, skew and SRAM read-data loads, one corner per OpenROAD run
 REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 clock-report: $(FLOW_BUILD)/6_final.odb flow/clock_report.tcl
@@ -193,8 +192,7 @@ report: $(FLOW_BUILD)/3_3_detail_place.odb flow/report.tcl $(APPROVED)
 # Checks
 # ------------------------------------------------------------------------------
 
-# Unconstrained endpoints, SDC names that match nothing, open supplies and
-# illegal placement fail the placed stage
+# Placed-stage checks
 check-place: $(FLOW_BUILD)/3_1_global_place.odb flow/checks.tcl
 	CHECK_STAGE=3_1_global_place ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) \
 	  $(STAGE) flow/checks.tcl 2>&1 | tee $(FLOW_BUILD)/logs/checks.log
@@ -204,7 +202,7 @@ check-place: $(FLOW_BUILD)/3_1_global_place.odb flow/checks.tcl
 check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(FLOW_BUILD) --odb $<
 
-# A copy with one macro turned and one pin moved to the wrong side must fail
+# Spoiled floorplan must fail
 check-floorplan-catches: $(FLOW_BUILD)/3_1_global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(FLOW_BUILD) --odb $< --spoil $(FLOW_BUILD)/spoiled; \
 	  rc=$$?; if [ $$rc -eq 1 ]; then echo "check-floorplan-catches: spoiled copy failed as expected"; \
@@ -219,19 +217,19 @@ ci-flow: check-cells-catches synth check-cells global-place check-place check-fl
 
 .PHONY: bench model function ci
 
-# Every bench run, built with Verilator outside signoff
+# Testbench runs
 bench:
 	THREADS=$(THREADS) tb/run.sh
 
-# Murphi models of the ordering rules, outside CI
+# Protocol models
 model:
 	$(MAKE) -C model
 
-# Lock, design, bench, coverage and mutants, judged by signoff
+# Function checks by signoff
 function:
 	signoff run signoff/lsq.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The test command of the README
+# CI test command
 ci: function ci-flow ci-early
 
 # ------------------------------------------------------------------------------

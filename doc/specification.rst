@@ -28,7 +28,8 @@ below are measured where a run is named and estimates otherwise. Every
 figure that rests on the SRAM's typical-only model stays an estimate through
 sign-off. Runs P4 and P5 are the placement runs of RTL 71a3f1d at
 ``SQ_ENTRIES`` = 32, before and after one tie cell was given to every
-constant SRAM pin.
+constant SRAM pin. Run R3 is the final database at 24 entries (RTL 2b1ef07),
+and run S5 is the whole sign-off run on it.
 
 The main figures are given in the following table.
 
@@ -39,8 +40,9 @@ The main figures are given in the following table.
    ===============================  ==========================================
    Core clock                       79 MHz (12.66 ns) at ss, 1.60 V, 100 C
    Register clock                   39.5 MHz, divided by two outside the block
-   Standard cells, placed           64,921 at ``SQ_ENTRIES`` = 32 (run P5),
-                                    about 57,000 at 24 (estimate)
+   Standard cells                   63,031 at 24 entries in the final
+                                    database (run R3), 64,921 placed at
+                                    ``SQ_ENTRIES`` = 32 (run P5)
    SRAM macros                      six ``sky130_sram_1kbyte_1rw1r_32x256_8``
    Store queue                      ``SQ_ENTRIES`` = 24 (24 to 40 allowed)
    Load queue                       48 entries
@@ -140,13 +142,14 @@ difference, each at two to five times its estimate. Run P4, before the tie
 cells were split, placed 62,281 cells.
 
 Against the required 35,000 cells, ``SQ_ENTRIES`` is set to 24,
-the smallest accepted depth. The placed count at 24 entries has not been
-measured yet. The 24-entry synthesis (RTL 1552eb9) has 51,211 instances
-against 58,338 for run P5, and P5 scaled by that ratio gives about 57,000
-placed cells, still about 60% over the requirement. The size setting of the
-sign-off configuration is 46,700 cells, so the check's ceiling of 1.5 times
-the setting is 70,000. Every pointer, age mask and select works for any
-depth from 24 to 40, not only for powers of two.
+the smallest accepted depth. The 24-entry synthesis (RTL 1552eb9) has
+51,211 instances against 58,338 for run P5, and P5 scaled by that ratio gave
+an estimate of about 57,000 placed cells. The final database of run R3
+holds 63,031 cells, which corrects that estimate and is 80% over the
+requirement. The plan takes the measured figure as the block's size. The
+size setting of the sign-off configuration is 46,700 cells, so the check's
+ceiling of 1.5 times the setting is 70,050. Every pointer, age mask and
+select works for any depth from 24 to 40, not only for powers of two.
 
 Each SQ and LQ entry has its own clock gate, an ``sdlclkp_4`` behind
 ``lsq_clock_gate`` whose test enable is ``scan_enable``, so there are 72
@@ -454,18 +457,20 @@ are its met5 straps, and sign-off feeds them at their two ends on the
 outline, not along their length, so that the drop is not understated. Straps
 south of the notch run the full width between the west and east edges.
 Straps in the northwest arm run from the west edge to the notch edge. At the
-3,100 um die of run P5 there are 56 straps per net, and the feed points in
+3,060 um die of run R3 there are 55 straps per net, and the feed points in
 the sign-off configuration are written from the grid by
-``make power-sources``.
+``make power-sources`` (110 per net in run S5).
 
-The static drop is limited to 3% per rail, taken as 48 mV of the 1.60 V slow
-corner. The first estimate was 30 mW for the six macros (5 mW each) and
-20 mW for the logic. At the measured cell count the logic may be nearer
+The static drop is limited to 3% of the supply on each rail. Sign-off
+measures it at tt_025C_1v80 with the power of that corner, so the limit is
+54 mV. The first estimate was 30 mW for the six macros (5 mW each) and
+20 mW for the logic. At the cell count of run P5 the logic may be nearer
 35 mW, which gives 19 mW/mm2 over the 3.42 mm2 core. The grid is sized for
-J = 30 mW/mm2, drawn at 1.60 V (18.8 mA/mm2). A strap fed at both ends and
-loaded evenly drops most at its middle, by J x p x L2 x Rs / (8 x w) for a
-strap of length L, width w and pitch p. The resulting drops at 24 entries
-are given in the following table.
+J = 30 mW/mm2, drawn at 1.60 V (18.8 mA/mm2), which is more current than
+the same power draws at 1.80 V. A strap fed at both ends and loaded evenly
+drops most at its middle, by J x p x L2 x Rs / (8 x w) for a strap of length
+L, width w and pitch p. The resulting drops at 24 entries are given in the
+following table.
 
 .. table:: Static drop estimate per rail
 
@@ -477,12 +482,16 @@ are given in the following table.
    met4 between met5 straps, 27.2 um, 1.6 um, 0.047 ohm/sq     < 0.1 mV
    met1 rails between met4 straps, 27.1 um, 0.125 ohm/sq       < 0.1 mV
    Total, worst strap                                          10.6 mV
-   Limit                                                       48 mV
+   Limit, 3% of 1.80 V                                         54 mV
    ==========================================================  ==========
 
 Nearly all the drop is along the long met5 straps, so their width over pitch
 is the grid's main setting. Sign-off measures the drop with the workload's
-simulated power plus 5 mW per macro, and that measurement has not been run.
+simulated power plus 5 mW per macro. Run S5 gave 0.42% (7.5 mV) on ``VDD``
+and 0.40% (7.2 mV) on ``VSS``, with 120.6 mW on the workload. That power is
+about 35 mW/mm2, above the density the grid is sized for, and the drop still
+stays well inside the limit. Both figures are estimates, because they rest
+on the assumed 5 mW per SRAM macro.
 
 8. Timing budgets
 =================
@@ -685,8 +694,9 @@ the verification plan).
 ========
 
 The design has full scan in eight chains, stitched after global placement
-in bands across the layout. Run P5 has 8,122 scan flops, in chains of 1,010
-to 1,016 flops, so each chain shifts in about 41 us at 25 MHz. The approved
+in bands across the layout. Run R3 has 7,758 scan flops in chains of 968 to
+970 flops, by the flow's chain table and the own check ``check-scan`` on its
+final netlist, so each chain shifts in about 39 us at 25 MHz. The approved
 list has no lockup latch, so a chain crosses between the two clock trees at
 most once, and hold repair covers that step in ``scan_shift``. The
 register-domain flops form the tail of the last chain for that reason. No

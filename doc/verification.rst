@@ -327,9 +327,11 @@ once on a damaged copy, by a fault entry of the sign-off configuration or a
                              of each excluded kind                                 netlist
    ========================  ====================================================  ===========
 
-The results of these checks on the final database and netlist of run R3
-are given in the sign-off report, section "Own checks". The SDCs set no slew
-limit on clock paths, so there is no clock slew check of the project's own.
+These checks were run by their make targets, not by ``make signoff``, on
+the final database and netlist of run R3 (``check-xprop`` on its RTL). Their
+results are given in the sign-off report, section "Own checks". The SDCs set
+no slew limit on clock paths, so there is no clock slew check of the
+project's own.
 
 7. Continuous integration
 =========================
@@ -354,10 +356,12 @@ threads.
 8. Not run
 ==========
 
-The testbench on both netlists, the own checks, DRC, LVS and a whole
-sign-off run have been run on the final database of run R3 (runs S4 and
-S5). The items in the following table have not been run on the design as it
-stands.
+The testbench on both netlists, DRC, LVS and every other check of the
+sign-off command have been run on the final database of run R3, in the
+whole sign-off runs S4 and S5. The own checks are not part of those runs.
+They were run separately by their make targets on the same database, and
+they pass. The items in the following table have not been run on the design
+as it stands.
 
 .. table:: Open verification items
 

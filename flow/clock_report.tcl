@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(REPORT_CORNER)
 set stage  [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "6_final"}]
 
-# One corner a session, as sign-off times them
+# One corner per OpenROAD run, as sign-off times them
 define_corners $corner
 read_liberty -corner $corner $approved_dir/sky130_fd_sc_hd__$corner.lib
 read_liberty -corner $corner $approved_dir/${sram_master}_TT_1p8V_25C.lib
@@ -178,7 +178,7 @@ foreach port {clk reg_clk} {
 # Derate on the clock paths
 # ------------------------------------------------------------------------------
 
-# Slack with the SDC's 5% derate, and with the clock paths left underated,
+# Slack with the SDC's 5% derate, and with the clock paths not derated,
 # so that the difference is what the insertion delay costs through OCV
 set side [expr {$corner eq $fast_corner ? "min" : "max"}]
 set derated [expr {[sta::worst_slack_scene [lindex [sta::scenes] 0] $side] * 1e9}]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# common.tcl : paths, views and settings shared by the flow stages
+# common.tcl : paths, views and settings common to the flow stages
 # ==============================================================================
 
 set lsq_root     [file normalize [file join [file dirname [info script]] ..]]
@@ -62,8 +62,8 @@ proc load_stage {odb {mode flow} {corners slow}} {
   }
 
   # One free site each side of every cell, in global and detailed placement
-  # alike. At 55 to 65% local density the store search cluster left the
-  # router 31,000 met1 shorts after two iterations.
+  # alike. At 45 to 60% local density the store search cluster left the
+  # router 31,446 met1 shorts in its second iteration (run D1).
   set_placement_padding -global -left 1 -right 1
 }
 
@@ -76,10 +76,12 @@ proc load_stage {odb {mode flow} {corners slow}} {
 # ff_n40C_1v95, 300 nets over 150 um), global-route estimates were low by a
 # median of 1.31 in resistance and 1.18 in capacitance at the slow corner,
 # and placement estimates by 1.42 and 1.31. The 340 slew misses of run S4
-# lay on such nets. Each corner's layer RC and signal wire RC are scaled by
-# the measured ratio, so that every repair sees the extracted wire. Clock
-# wires keep the platform's met3 estimate, to which the tree and its leaf
-# repair are tuned, and which the clock slew at sign-off bears out.
+# lay on such nets. The layer factors applied at the slow corner, 1.35 and
+# 1.20, are those medians rounded up to leave margin for the failing nets,
+# which read 1.53 and 1.22. Signal wire RC is scaled by the placement
+# ratios, so that every repair sees the extracted wire. Clock wires keep the
+# platform's met3 estimate, to which the tree and its leaf repair are tuned,
+# and which the clock slew at sign-off bears out.
 set rc_scale [dict create \
   ss_100C_1v60 {layer_r 1.35 layer_c 1.20 wire_r 1.42 wire_c 1.31} \
   ff_n40C_1v95 {layer_r 0.92 layer_c 0.94 wire_r 1.00 wire_c 1.05}]

@@ -61,8 +61,8 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # The tree's root sits at the centre of its sinks, and the port's driving
-# cell (buf_4) cannot drive the wire to it: 1.3 ns of slew at the pin. A
-# clkbuf_16 beside each clock pin takes that wire.
+# cell (buf_4) cannot drive the wire to it. A clkbuf_16 beside each clock
+# pin takes that wire.
 foreach port {clk reg_clk} {
   set bterm [$block findBTerm $port]
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -144,24 +144,14 @@ global_connect
 # Leaf repair
 # ------------------------------------------------------------------------------
 
-# The tree builder leaves some registers on its upper levels: sinks that
-# fell into no leaf cluster hang on a level-5 buffer of the flops' tree, and
-# the last level of a gated tree drives up to 16 flops spread over 100 um.
-# The final database of run S2 had 140 register clock pins over sign-off's
-# 150 ps at the typical corner (up to 402 ps), and the two earliest port
-# registers were such direct sinks, a leaf buffer's delay ahead of the rest.
-# Each net whose register pins are slower than leaf_slew_limit at the slow
-# corner on placement estimates (0.18 ns left 148 ps at the typical corner
-# after global routing, too near the limit) gets its register sinks split
-# into groups of at most leaf_group_size within leaf_group_span, each behind
-# a new clock buffer. Repairing only the slow nets of the gated trees put
-# the flops of some gates a stage behind those of the others (port skew
-# 0.545 ns in run S4, on the registers of store queue entry 2). Cloning the
-# leaf drivers instead moved the wire load onto the gated trees' root nets
-# (0.62 pF at 0.93 ns of slew, hold -0.11 ns at ss_100C_1v60 after routing,
-# run R2). Every leaf net below a clock gate therefore gets leaf buffers,
-# slow or not, so that all gated flops stay at one depth, and the branch
-# balance below evens out gated against ungated flops.
+# The tree builder leaves some registers on its upper levels, a leaf
+# buffer's delay ahead of the rest. Every net whose register pins are slower
+# than leaf_slew_limit at the slow corner, and every leaf net below a clock
+# gate, has its register sinks split into groups of at most leaf_group_size
+# within leaf_group_span, each behind a new clock buffer, so that all gated
+# flops stay at one depth. Repairing only the slow gated nets skewed the
+# ports, and cloning the leaf drivers overloaded the gated root nets (Runs R1
+# and S3: clean rebuild with the clock leaf repair, sections 1, 5 and 7).
 set leaf_slew_limit 0.15
 set leaf_group_size 8
 set leaf_group_span [expr {40 * $dbu}]
@@ -306,7 +296,7 @@ foreach inst [$block getInsts] {
 }
 
 proc mean_latency {branch} {
-  global branch_pins slow_corner
+  global branch_pins
   set total 0.0
   set pins [dict get $branch_pins $branch]
   foreach pin $pins {
@@ -322,7 +312,7 @@ proc output_net {inst} {
   return NULL
 }
 
-# Input pins below the port's root buffer that lead to the branch. The tree
+# Input pins below the port's root buffer that feed the branch. The tree
 # builder names the flops' tree clk_regs.
 proc branch_roots {branch} {
   global block

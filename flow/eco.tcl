@@ -1,11 +1,11 @@
 # ==============================================================================
-# eco.tcl : last setup, hold, slew and antenna repair on the routed block
+# eco.tcl : setup, hold, slew and antenna repair after routing
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 
-# A round reads the routed database or the previous round's
+# Input and output stages
 set eco_from $::env(ECO_FROM)
 set eco_to   $::env(ECO_TO)
 load_stage $flow_build/$eco_from.odb flow {slow fast}
@@ -91,7 +91,6 @@ proc net_load {net} {
 }
 
 proc db_net_of {name} {
-  global block
   set pin [get_pins -quiet $name]
   set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
   if {$net eq ""} { return NULL }
@@ -213,11 +212,11 @@ puts "eco: $split long nets split, $upsized drivers upsized, $sram_buffers SRAM 
 # ------------------------------------------------------------------------------
 
 # Nets that repair creates have no extracted parasitics, and with the SPEF
-# as the only source the resizer saw them as bare pins: its long-wire
-# buffers came out as clkbuf_2 driving up to 1 mm (wire25198, 1.48 ns of
-# slew, run R1). Repair therefore runs on placement estimates for every
-# net, with the setup margin raised by the gap between the estimated and
-# the extracted worst slack of this database.
+# as the only source the resizer saw them as bare pins. Its long-wire
+# buffers came out as clkbuf_2, one of them driving an SRAM pin over 400 um
+# (run R1). Repair therefore runs on placement estimates for every net, with
+# the setup margin raised by the gap between the estimated and the extracted
+# worst slack of this database.
 set extracted_wns [sta::worst_slack_scene [lindex [sta::scenes] 0] max]
 estimate_parasitics -placement
 set estimated_wns [sta::worst_slack_scene [lindex [sta::scenes] 0] max]
@@ -231,7 +230,7 @@ repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 
-# Only new and resized cells move in legalisation
+# Only new and resized cells move in legalization
 set touched {}
 set locked {}
 foreach inst [$block getInsts] {

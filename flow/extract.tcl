@@ -11,9 +11,9 @@ file mkdir $spef_dir
 
 # The kit's OpenRCX rules fitted to Calibre, with maximum RC at the slow
 # corner and minimum at the fast one, as sign-off extracts. The rules fitted
-# to the SPEF extractor give about half the capacitance. This runs in a
-# session of its own because extraction drops the router's patches from the
-# database in memory.
+# to the SPEF extractor give about half the capacitance. This runs as an
+# OpenROAD process of its own because extraction drops the router's patches
+# from the database in memory.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach {corner rc} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
   define_process_corner -ext_model_index 0 X

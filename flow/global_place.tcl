@@ -21,7 +21,7 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 # ------------------------------------------------------------------------------
 
 # Density 0.5 keeps the logic compact between the macro rows, and one site
-# of padding each side, as in every legalisation, leaves the router room
+# of padding each side, as in every legalization, leaves the router room
 # for pin access. The router's layer adjustments are set only before global
 # routing, because the placer reads them too and inflates cells by half
 # when they are set here.

@@ -16,8 +16,8 @@ file mkdir $reports
 
 # Signals stop at met4, which also carries the grid's straps. The lower
 # layers keep a larger share of their tracks for pin access, because with
-# 0.30 on met1 the detailed router met 1.26 m of met1 wire and could not
-# clear its shorts. The placer never sees these numbers.
+# 0.30 on met1 the detailed router met 1.26 m of met1 wire (run D1) and
+# could not clear its shorts. The placer never sees these numbers.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
@@ -74,14 +74,14 @@ check_placement -verbose
 # Repair after antennas
 # ------------------------------------------------------------------------------
 
-# Legalising the diodes moves cells, which left 422 slew misses
+# Legalizing the diodes moves cells, which left 422 slew misses (run G2)
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 
 # repair_design leaves alone a net whose value is a constant of the logic
-# (ties behind a module boundary), and one such net runs 830 um at 3.9 ns
-# of slew. A driver still over 0.7 ns of slew gets a buf_4 beside it, and
-# one more at its loads when they lie over 250 um away.
+# (ties behind a module boundary). A driver still over 0.7 ns of slew gets
+# a buf_4 beside it, and one more at its loads when they lie over 250 um
+# away.
 set dbu [$block getDbUnitsPerMicron]
 set slow_nets 0
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {

@@ -7,7 +7,6 @@ load_stage $flow_build/2_1_floorplan.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set grid  [[ord::get_db_tech] getManufacturingGrid]
 
 proc find_sram {bank} {
   global block sram_master
@@ -56,7 +55,7 @@ set halo        10.0
 set south_row_x 800.0
 
 # A macro whose top edge lies 0.8 um above a multiple of 6.9 um leaves the
-# router's tracks clear at its pins, where 2.5 and 3.6 um above overflowed
+# router's tracks clear at its pins, where other offsets overflowed
 set top_pitch  6.9
 set top_offset 0.8
 

@@ -2,9 +2,7 @@
 # platform.mk : sky130hd platform restricted to the approved cells
 # ==============================================================================
 
-# The stock platform settings come first, then the approved views replace
-# its cell LEF and Liberty. Synthesis maps at the slow corner, which sets the
-# clock.
+# Synthesis maps at the slow corner, which sets the clock
 include $(PLATFORM_DIR)/config.orfs.mk
 
 APPROVED_DIR := $(abspath $(PLATFORM_DIR)/..)

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # pdngen draws the met1 followpin rails across the whole core, through the
-# SRAMs, where they touch the macros' own met1 (312,558 faults at the macro
-# edges in LVS). Each rail that crosses a macro is cut back to 2 um outside
+# SRAMs, where they touch the macros' own met1 (LVS faults at every macro
+# edge). Each rail that crosses a macro is cut back to 2 um outside
 # it, inside the 10 um halo where no row lies, and the via stacks from met1
 # up to met4 on the removed part go with it. Rails that only pass near a
 # macro, and the met4 to met5 vias of the macro grid, stay.

@@ -2,10 +2,8 @@
 # scan_stitch.tcl : eight scan chains ordered by placement
 # ==============================================================================
 
-# Sourced by global_place.tcl once cells have positions. Flops are ordered
-# along a serpentine over the die and cut into chains of equal length. The
-# register-domain flops close the last chain, so that one chain crosses
-# between the clock trees, once.
+# The register-domain flops close the last chain, so that only one chain
+# crosses between the clock trees
 
 set scan_chains 8
 set scan_bands  16

@@ -1,14 +1,12 @@
 # ==============================================================================
-# stream.py : GDS of the routed DEF with the kit's cell layouts
+# stream.py : GDS of the routed DEF and the kit's cells
 # ==============================================================================
-# klayout -zz -r flow/stream.py -rd lyt=T.lyt -rd lefs=A.lef,B.lef -rd routed_def=X.def
-#         -rd gds_files=C.gds,D.gds -rd top=lsq -rd out=X.gds
 
 import sys
 
 import klayout.db as db
 
-# sky130 layer numbers of li1 to met5; pins on datatype 16, drawing on 20
+# sky130 layer numbers of li1 to met5, with pins on datatype 16 and drawing on 20
 METAL_LAYERS = (67, 68, 69, 70, 71, 72)
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20

@@ -1,6 +1,6 @@
-# ============================================================================
+# ==============================================================================
 # Makefile : build and run the Murphi protocol models
-# ============================================================================
+# ==============================================================================
 
 RUMUR    ?= rumur
 CC       ?= gcc

@@ -1,6 +1,6 @@
--- ============================================================================
+-- ==============================================================================
 -- messages.m : message-level model of the load-store queue protocol
--- ============================================================================
+-- ==============================================================================
 
 const
   SQ_N   : 2;
@@ -8,8 +8,8 @@ const
   DW_N   : 2;
   BYTE_N : 2;
 
-  -- Interface rules under check. Each true value is the rule the
-  -- specification needs, false reproduces the rule as first written.
+  -- Interface rules under check. True is the corrected rule, false the
+  -- rule that the counterexample breaks
   LOADS_RETIRE_WITHOUT_STORE : true;
   CORE_DROPS_REMOVED_ANSWER  : true;
   FORWARD_AGE_FROM_LOAD_TAIL : true;

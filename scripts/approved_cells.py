@@ -7,30 +7,6 @@
 The kit's views are read from $PDK_ROOT and only cells are removed. Each
 removed cell is listed with its reason in removed_cells.tsv.
 
-Exclusion rules, applied to every cell of sky130_fd_sc_hd:
-
-  series4     Four or more transistors of one type in series. A chain starts
-              at the type's supply rail (VGND for nfet, VPWR for pfet) and
-              passes only through internal nodes, which are nets that are not
-              ports, that no gate touches and that only that device type
-              touches. Parallel devices (the fingers of drive-2 and drive-4
-              cells) are merged before the longest chain is searched.
-  delay       Delay cells: dlygate*, dlymetal*, clkdlybuf*, dly*.
-  latch       Cells with a latch or state table in Liberty, except the
-              integrated clock gates (clock_gating_integrated_cell set), so
-              dlclkp and sdlclkp stay.
-  lpflow      Low-power-flow cells, lpflow_*.
-  aoi_oai     Drive-1 AND-OR-INVERT and OR-AND-INVERT cells with more than
-              one level. The cell function Y = !(g1 | g2 | ...) (AOI, with
-              AND groups gi) or Y = !(g1 & g2 & ...) (OAI, with OR groups) is
-              single-level when it has at most two groups and no group has
-              more than two inputs (a21oi, a22oi, o21ai, o22ai and their
-              inverted-input forms a21boi, a2bb2oi, o21bai, o2bb2ai). Any
-              more groups or a wider group (a211oi, a31oi, a221oi, o311ai ...)
-              makes it multi-level, because one CMOS stage then stacks three
-              or more devices. The group sizes are read from the name and
-              cross-checked against the output stage's stack depth.
-
 The SRAM views are copied for the flow only: the LEF gains an antenna gate
 area on each input pin, and the Liberty loses the 0.04 ns max_transition of
 the address and mask buses, which no cell can meet.
@@ -74,6 +50,7 @@ def read_subcircuits(path):
     return cells
 
 
+# A chain runs from the rail through nets that are not ports, touch no gate and touch only this device type
 def longest_chain(cell, kind):
     rail = "VGND" if kind == "n" else "VPWR"
     gates = {gate for _, gate, _, _ in cell["devices"]}

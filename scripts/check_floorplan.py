@@ -7,9 +7,8 @@
 Utilization is measured as the sign-off report counts it: standard cells,
 taps and macros over the area of the L-shaped core polygon. It is checked
 at the floorplan (synthesized cells and macros) and again on the placed
-database. Runs under openroad -python, and starts itself there when the odb
-module is missing. Exit 0 when every check passes, 1 on a violation, 2 when
-the check itself cannot run.
+database. Exit 0 when every check passes, 1 on a violation, 2 when the
+check itself cannot run.
 """
 
 import argparse
@@ -232,7 +231,6 @@ def check_keepouts(report, block, notch, rows):
 
 
 def check_pins(report, block, notch, rows):
-    dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     sides = {"west": WEST, "notch_vertical": NOTCH_VERTICAL, "notch_horizontal": NOTCH_HORIZONTAL, "south": SOUTH}
     south_row_x = min((inst.getBBox().xMin() for inst in rows.get("south", [])), default=die.xMax())

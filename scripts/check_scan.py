@@ -43,7 +43,7 @@ def fail(message):
 
 class Netlist:
     def __init__(self, text):
-        header, _, body = text.partition(");")
+        _, _, body = text.partition(");")
         self.ports = [(m.group(1), m.group(4), m.group(2), m.group(3)) for m in PORT.finditer(body)]
         self.scan_outputs = {name for direction, name, _, _ in self.ports
                              if direction == "output" and name.startswith("scan_out_")}

@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : the project's own sign-off checks
+# checks.mk : scan, four-state, area and cell checks
 # ==============================================================================
 
 PYTHON ?= python3

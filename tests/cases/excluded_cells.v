@@ -1,6 +1,7 @@
-// =============================================================================
+// ==============================================================================
 // excluded_cells.v : netlist with excluded cells for check_cells
-// =============================================================================
+// ==============================================================================
+
 // Deliberately bad input. It holds one cell of each excluded kind (series
 // stack, delay, latch, multi-level drive-1 AOI and low-power-flow), so
 // check_cells.py must exit non-zero on it.

@@ -91,7 +91,6 @@ def utilization(path):
 
     def enough(block, added):
         if not base:
-            import odb  # noqa: F401
             points = [(p.getX(), p.getY()) for p in block.getCoreAreaPolygon().getPoints()]
             dbu = block.getDbUnitsPerMicron()
             core = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2

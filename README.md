@@ -20,14 +20,15 @@ pin 0.7 fF over its Liberty load, and port skew at ss_100C_1v60 (0.545 ns
 against 0.5 ns on three SQ address registers). Setup is met at every corner
 in both modes (+0.160 ns at ss_100C_1v60) and so is hold (+0.042 ns at
 ff_n40C_1v95). DRC, LVS, antenna, IR drop, equivalence to the RTL,
-gate-level simulation, mutants, coverage, faults and the project's own
-checks pass. Every check of S5, with its figure, is listed in the
-[sign-off report](doc/signoff.rst). R3 was built by make on a fresh clone
-from synthesis to GDS, except that its first ECO round ran from the
-committed script outside make, at six threads instead of eight (run record
-of R1 to R3, section "Run R3: ECO on estimates"). The figures below come
-from the flow at commit 07ab901 and from sign-off runs on commit 0a835ee,
-S5 with the pending list of the commit that follows it.
+gate-level simulation, mutants, coverage and faults pass. Every check of S5,
+with its figure, is listed in the [sign-off report](doc/signoff.rst). The
+project's own checks are not part of S5. They were run separately by their
+make targets on the same final database of R3, and they pass. R3 was built
+by make on a fresh clone from synthesis to GDS, except that its first ECO
+round ran from the committed script outside make, at six threads instead of
+eight (run record of R1 to R3, section "Run R3: ECO on estimates"). The
+figures below come from the flow at commit 07ab901 and from sign-off runs
+on commit 0a835ee, S5 with the pending list of the commit that follows it.
 
 ## Targets and results
 
@@ -64,15 +65,16 @@ final database, S5 after the pending list was brought up to date.
 | Hold buffers | under 8% of cell area | 2.35% (2,652 buffers, 13,273 um2) | R3 own check | met, not signed off |
 | Excluded cells | none in the final netlist | 0 | R3 own check | met, not signed off |
 | Scan | eight chains | 8 chains, 7,758 flops, shift simulation with 0 mismatches | R3 own check | met, not signed off |
-| Unknown control outputs after reset | none | 0 | own check | met |
+| Unknown control outputs after reset | none | 0 | own check on the RTL of R3 (2b1ef07) | met |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (28 checks pass, clocks and electrical open), three misses in `signoff/pending` | S5 | open |
 
-The required size is about 35,000 cells. The first placement at 32
-store entries held 62,000 cells, so `SQ_ENTRIES` was set to 24, the smallest
-accepted depth. At 24 entries the design still places about 63,000 cells,
-mainly in the load queue, the ordering check and the two store searches. The
-planned size is corrected to that figure in the specification rather than
-padded or cut.
+The required size is about 35,000 cells. The placements at 32 store entries
+held 59,038 to 64,921 cells (runs P1 to P5), so `SQ_ENTRIES` was set to 24,
+the smallest accepted depth. At 24 entries the final database of run R3
+still holds 63,031 cells. In run P5 the excess lay mainly in the load queue,
+the ordering check and the two store searches. The planned size is
+corrected to the figure of R3 in the specification rather than padded or
+cut.
 
 The SDC sets no separate slew limit on clock paths. Its design-wide
 `set_max_transition` of 0.75 ns covers clock pins too, and the sign-off
