@@ -106,8 +106,8 @@ proc pin_location {object} {
 # nets but not for the detours that routing takes around the SRAMs. Nets
 # whose extracted slew at the slow corner lies within 10% of the limit are
 # mended here first, without new parasitics: a long net gets a buffer
-# halfway between its driver and its loads, and a short one a larger
-# driver. Read-data pins of the SRAMs within 10% of their Liberty load get a
+# halfway between its driver and its loads, and a short one a buf_8 beside
+# its driver. Read-data pins of the SRAMs within 10% of their Liberty load get a
 # buffer beside the pin.
 set slew_nets [dict create]
 foreach pin [extracted_slew_violators 0.675] {
@@ -135,8 +135,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $slew_nets] nets within 10% of the slew limit, [dict size $sram_nets] SRAM read-data nets within 10% of the load limit on extraction"
 
+# New cells carry the round in their names
+set eco_tag eco[string map {_ {}} [regsub {_eco$} $eco_to {}]]
 set split 0
-set upsized 0
+set driven 0
 foreach {name net} $slew_nets {
   set source {}
   set driver ""
@@ -165,23 +167,21 @@ foreach {name net} $slew_nets {
   }
   set lx [expr {double($lx) / [llength $loads]}]
   set ly [expr {double($ly) / [llength $loads]}]
+  # A driver swapped in place would leave the incremental router with a pin
+  # that its routes miss (GRT-0703, run R4), so a short net gets a buffer
+  # beside its driver instead
+  set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
   if {$far > 200 * $dbu || $driver eq ""} {
-    set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_8 \
-      -buffer_name eco_split_$split -net_name eco_split_$split \
-      -location [list [expr {($sx + $lx) / 2 / $dbu}] [expr {($sy + $ly) / 2 / $dbu}]]
+    set location [list [expr {($sx + $lx) / 2 / $dbu}] [expr {($sy + $ly) / 2 / $dbu}]]
+    set name ${eco_tag}_split_$split
     incr split
-    continue
+  } else {
+    set location [list [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]]
+    set name ${eco_tag}_drive_$driven
+    incr driven
   }
-  set master [[$driver getMaster] getName]
-  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> base drive]} continue
-  foreach larger {1 2 4 6 8 12 16} {
-    if {$larger <= $drive} continue
-    if {[get_lib_cells -quiet */${base}_$larger] eq ""} continue
-    $driver swapMaster [[ord::get_db] findMaster ${base}_$larger]
-    incr upsized
-    break
-  }
+  insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_8 \
+    -buffer_name $name -net_name $name -location $location
 }
 
 set sram_buffers 0
@@ -201,11 +201,16 @@ foreach {name net} $sram_nets {
   set offset [expr {12 * $dbu}]
   set by [expr {$y <= ([$macro yMin] + [$macro yMax]) / 2 ? [$macro yMin] - $offset : [$macro yMax] + $offset}]
   insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_2 \
-    -buffer_name eco_sram_$sram_buffers -net_name eco_sram_$sram_buffers \
+    -buffer_name ${eco_tag}_sram_$sram_buffers -net_name ${eco_tag}_sram_$sram_buffers \
     -location [list [expr {double($x) / $dbu}] [expr {double($by) / $dbu}]]
   incr sram_buffers
 }
-puts "eco: $split long nets split, $upsized drivers upsized, $sram_buffers SRAM read-data buffers"
+puts "eco: $split long nets split, $driven short nets given a driving buffer, $sram_buffers SRAM read-data buffers"
+
+# The router takes the new nets before the repair on estimates, which
+# rebuffers along global routes
+global_route -end_incremental
+global_route -start_incremental
 
 # ------------------------------------------------------------------------------
 # Repair on estimates
