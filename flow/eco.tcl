@@ -59,7 +59,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 
 # Pins over a tightened slew limit on the extracted parasitics. The SDC's
@@ -167,9 +166,6 @@ foreach {name net} $slew_nets {
   }
   set lx [expr {double($lx) / [llength $loads]}]
   set ly [expr {double($ly) / [llength $loads]}]
-  # A driver swapped in place would leave the incremental router with a pin
-  # that its routes miss (GRT-0703, run R4), so a short net gets a buffer
-  # beside its driver instead
   set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
   if {$far > 200 * $dbu || $driver eq ""} {
     set location [list [expr {($sx + $lx) / 2 / $dbu}] [expr {($sy + $ly) / 2 / $dbu}]]
@@ -206,11 +202,6 @@ foreach {name net} $sram_nets {
   incr sram_buffers
 }
 puts "eco: $split long nets split, $driven short nets given a driving buffer, $sram_buffers SRAM read-data buffers"
-
-# The router takes the new nets before the repair on estimates, which
-# rebuffers along global routes
-global_route -end_incremental
-global_route -start_incremental
 
 # ------------------------------------------------------------------------------
 # Repair on estimates
@@ -257,7 +248,14 @@ puts "eco: [llength $touched] new or resized cells"
 estimate_parasitics -placement
 report_corners eco_repaired
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# The whole block is routed globally again, as in the global route stage.
+# Incremental routing stopped in repair_timing on pins that resized cells
+# had moved off their routes (GRT-0703, run R4).
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt
 
 # Every signal wire is removed and the block is routed again from its global
 # routes. Routing only the touched nets stopped on a flop whose reset net had
