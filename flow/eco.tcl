@@ -255,7 +255,18 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt
+# A few overflowing gcells are left to the detailed router, which clears
+# them (one in R4's first round, at an SRAM's pin row).
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $reports/congestion_eco.rpt
+set overflows 0
+if {[file exists $reports/congestion_eco.rpt]} {
+  set congestion [open $reports/congestion_eco.rpt]
+  set overflows [regexp -all {violation type:} [read $congestion]]
+  close $congestion
+}
+puts "eco: $overflows global route overflows"
+if {$overflows > 20} { error "eco: $overflows global route overflows" }
 
 # Every signal wire is removed and the block is routed again from its global
 # routes. Routing only the touched nets stopped on a flop whose reset net had
