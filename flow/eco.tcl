@@ -204,6 +204,124 @@ foreach {name net} $sram_nets {
 puts "eco: $split long nets split, $driven short nets given a driving buffer, $sram_buffers SRAM read-data buffers"
 
 # ------------------------------------------------------------------------------
+# Port register balance
+# ------------------------------------------------------------------------------
+
+# Port skew is judged against the mean clock arrival of the registers at the
+# block's ports. The ungated tree spreads by about 0.9 ns across the die at
+# ss_100C_1v60, and its earliest leaves (the drain's data registers in R4)
+# came 0.47 ns below the mean. A leaf net whose port registers arrive more
+# than port_early below the mean on extraction gets a clkbuf_2 ahead of its
+# registers.
+set port_early 0.40
+
+proc data_register {inst} {
+  return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
+}
+
+proc ends_search {inst} {
+  global sram_master
+  set master [[$inst getMaster] getName]
+  return [expr {$master eq $sram_master || [string match sky130_fd_sc_hd__sdlclkp_* $master]}]
+}
+
+# Registers that capture a data input or launch to an output, through the
+# combinational cells
+proc port_registers {} {
+  global block
+  set found [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set seen [dict create]
+    set front {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne $direction || [$bterm getNet] eq "NULL"} continue
+      if {[regexp {^(clk|reg_clk|rst_n|test_mode|scan_)} [$bterm getName]]} continue
+      lappend front [$bterm getNet]
+    }
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[dict exists $seen [$inst getName]]} continue
+          dict set seen [$inst getName] 1
+          if {[data_register $inst]} {
+            if {$direction eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] $inst }
+          } elseif {![ends_search $inst]} {
+            foreach other [$inst getITerms] {
+              if {[$other getNet] eq "NULL"} continue
+              if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict values $found]
+}
+
+# Clock port above a clock net, through buffers and gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set port_pins {}
+foreach inst [port_registers] {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {[clock_port $net] ne "clk"} continue
+  lappend port_pins [list $inst [get_property $pin arrival_max_rise]]
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $port_pins { lindex $entry 1 }]] / max(1, [llength $port_pins])}]
+set early_nets [dict create]
+foreach entry $port_pins {
+  lassign $entry inst arrival
+  if {$arrival < $mean - $port_early} {
+    set net [[$inst findITerm CLK] getNet]
+    dict set early_nets [$net getName] $net
+  }
+}
+set skew_buffers 0
+foreach {name net} $early_nets {
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [data_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      lassign [pin_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $pins]} continue
+  set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}]
+  set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]
+  insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+    -buffer_name ${eco_tag}_skew_$skew_buffers -net_name ${eco_tag}_skew_$skew_buffers -location [list $x $y]
+  incr skew_buffers
+}
+puts [format "eco: %d core_clk port registers, mean clock arrival %.3f ns, %d early leaf nets delayed" \
+  [llength $port_pins] $mean $skew_buffers]
+
+# ------------------------------------------------------------------------------
 # Repair on estimates
 # ------------------------------------------------------------------------------
 
