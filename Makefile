@@ -95,9 +95,10 @@ $(FLOW_BUILD)/5_3_eco.odb:       flow/eco.tcl flow/extract.tcl $(FLOW_BUILD)/5_2
 $(FLOW_BUILD)/5_4_eco.odb:       flow/eco.tcl flow/extract.tcl $(FLOW_BUILD)/5_3_eco.odb
 
 # Buffers that the first ECO round adds are sized on placement estimates, so
-# a second round repairs them on extracted parasitics
+# a second round repairs them on extracted parasitics and balances the port
+# registers' clock
 $(FLOW_BUILD)/5_3_eco.odb: STAGE_ENV = ECO_FROM=5_2_detail_route ECO_TO=5_3_eco
-$(FLOW_BUILD)/5_4_eco.odb: STAGE_ENV = ECO_FROM=5_3_eco ECO_TO=5_4_eco
+$(FLOW_BUILD)/5_4_eco.odb: STAGE_ENV = ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_PORT_BALANCE=1
 
 $(FLOW_BUILD)/%.odb:
 	mkdir -p $(FLOW_BUILD)/logs

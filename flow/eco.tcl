@@ -212,8 +212,10 @@ puts "eco: $split long nets split, $driven short nets given a driving buffer, $s
 # ss_100C_1v60, and its earliest leaves (the drain's data registers in R4)
 # came 0.47 ns below the mean. A leaf net whose port registers arrive more
 # than port_early below the mean on extraction gets a clkbuf_2 ahead of its
-# registers.
+# registers. This runs in the last round only (ECO_PORT_BALANCE), on the
+# extraction in which setup and slew have settled.
 set port_early 0.40
+set port_balance [expr {[info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE)}]
 
 proc data_register {inst} {
   return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
@@ -282,7 +284,7 @@ proc clock_port {net} {
 }
 
 set port_pins {}
-foreach inst [port_registers] {
+foreach inst [expr {$port_balance ? [port_registers] : {}}] {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} continue
   set pin [get_pins [$inst getName]/CLK]
@@ -318,8 +320,10 @@ foreach {name net} $early_nets {
     -buffer_name ${eco_tag}_skew_$skew_buffers -net_name ${eco_tag}_skew_$skew_buffers -location [list $x $y]
   incr skew_buffers
 }
-puts [format "eco: %d core_clk port registers, mean clock arrival %.3f ns, %d early leaf nets delayed" \
-  [llength $port_pins] $mean $skew_buffers]
+if {$port_balance} {
+  puts [format "eco: %d core_clk port registers, mean clock arrival %.3f ns, %d early leaf nets delayed" \
+    [llength $port_pins] $mean $skew_buffers]
+}
 
 # ------------------------------------------------------------------------------
 # Repair on estimates
