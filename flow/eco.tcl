@@ -59,6 +59,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The incremental router starts from the database's guides and reroutes
+# only the nets that change. A whole-block global route of R4's first round
+# left one overflowing gcell at an SRAM pin row, which the detailed router
+# refused (DRT-0352).
+global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 
 # Pins over a tightened slew limit on the extracted parasitics. The SDC's
@@ -329,6 +334,16 @@ if {$port_balance} {
 # Repair on estimates
 # ------------------------------------------------------------------------------
 
+# Routes are brought up to date after each step, because the resizer
+# rebuffers along them and stopped on pins that resized cells had moved
+# off their routes (GRT-0703, run R4)
+proc refresh_routes {} {
+  global_route -end_incremental
+  global_route -start_incremental
+}
+
+refresh_routes
+
 # Nets that repair creates have no extracted parasitics, and with the SPEF
 # as the only source the resizer saw them as bare pins. Its long-wire
 # buffers came out as clkbuf_2, one of them driving an SRAM pin over 400 um
@@ -345,7 +360,9 @@ report_corners eco_estimated
 
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
 repair_design -slew_margin 25 -cap_margin 10
+refresh_routes
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+refresh_routes
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 
 # Only new and resized cells move in legalization
@@ -370,17 +387,7 @@ puts "eco: [llength $touched] new or resized cells"
 estimate_parasitics -placement
 report_corners eco_repaired
 
-# The whole block is routed globally again, as in the global route stage.
-# Incremental routing stopped in repair_timing on pins that resized cells
-# had moved off their routes (GRT-0703, run R4).
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-# A few overflowing gcells are left to the detailed router, which clears
-# them (one in R4's first round, at an SRAM's pin row).
-global_route -congestion_iterations 50 -allow_congestion \
-  -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 set overflows 0
 if {[file exists $reports/congestion_eco.rpt]} {
   set congestion [open $reports/congestion_eco.rpt]
@@ -388,7 +395,7 @@ if {[file exists $reports/congestion_eco.rpt]} {
   close $congestion
 }
 puts "eco: $overflows global route overflows"
-if {$overflows > 20} { error "eco: $overflows global route overflows" }
+if {$overflows > 0} { error "eco: $overflows global route overflows" }
 
 # Every signal wire is removed and the block is routed again from its global
 # routes. Routing only the touched nets stopped on a flop whose reset net had
