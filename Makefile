@@ -92,13 +92,10 @@ $(FLOW_BUILD)/4_1_cts.odb:       flow/cts.tcl          $(FLOW_BUILD)/3_3_detail_
 $(FLOW_BUILD)/5_1_global_route.odb: flow/global_route.tcl $(FLOW_BUILD)/4_1_cts.odb
 $(FLOW_BUILD)/5_2_detail_route.odb: flow/detail_route.tcl $(FLOW_BUILD)/5_1_global_route.odb
 $(FLOW_BUILD)/5_3_eco.odb:       flow/eco.tcl flow/extract.tcl $(FLOW_BUILD)/5_2_detail_route.odb
-$(FLOW_BUILD)/5_4_eco.odb:       flow/eco.tcl flow/extract.tcl $(FLOW_BUILD)/5_3_eco.odb
 
-# Buffers that the first ECO round adds are sized on placement estimates, so
-# a second round repairs them on extracted parasitics and balances the port
-# registers' clock
-$(FLOW_BUILD)/5_3_eco.odb: STAGE_ENV = ECO_FROM=5_2_detail_route ECO_TO=5_3_eco
-$(FLOW_BUILD)/5_4_eco.odb: STAGE_ENV = ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_PORT_BALANCE=1
+# One round repairs on the routed database's extraction and balances the
+# port registers' clock
+$(FLOW_BUILD)/5_3_eco.odb: STAGE_ENV = ECO_FROM=5_2_detail_route ECO_TO=5_3_eco ECO_PORT_BALANCE=1
 
 $(FLOW_BUILD)/%.odb:
 	mkdir -p $(FLOW_BUILD)/logs
@@ -118,7 +115,7 @@ place:        detail-place report
 cts:          $(FLOW_BUILD)/4_1_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 detail-route: $(FLOW_BUILD)/5_2_detail_route.odb
-eco:          $(FLOW_BUILD)/5_4_eco.odb
+eco:          $(FLOW_BUILD)/5_3_eco.odb
 final:        $(FLOW_BUILD)/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -126,7 +123,7 @@ final:        $(FLOW_BUILD)/6_final.odb
 # ------------------------------------------------------------------------------
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v &: flow/final.tcl flow/stream.py \
-    flow/extract.tcl flow/picture.py $(FLOW_BUILD)/5_4_eco.odb
+    flow/extract.tcl flow/picture.py $(FLOW_BUILD)/5_3_eco.odb
 	mkdir -p $(FLOW_BUILD)/logs
 	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
 	test -f $(FLOW_BUILD)/6_final.gds

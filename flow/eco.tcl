@@ -139,6 +139,35 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $slew_nets] nets within 10% of the slew limit, [dict size $sram_nets] SRAM read-data nets within 10% of the load limit on extraction"
 
+# First point along the way from the source to the loads that lies clear of
+# every macro by 20 um. A buffer over an SRAM was legalized into a gcell
+# with no vertical track (R5, DRT-0352), and one left unplaced there gave
+# the resizer a pin that no route reached (GRT-0703).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {20 * $dbu}]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+proc clear_point {sx sy lx ly fractions} {
+  global macro_boxes
+  foreach fraction $fractions {
+    set x [expr {$sx + ($lx - $sx) * $fraction}]
+    set y [expr {$sy + ($ly - $sy) * $fraction}]
+    set inside 0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set inside 1 }
+    }
+    if {!$inside} { return [list $x $y] }
+  }
+  return [list $sx $sy]
+}
+
 # New cells carry the round in their names
 set eco_tag eco[string map {_ {}} [regsub {_eco$} $eco_to {}]]
 set split 0
@@ -173,7 +202,8 @@ foreach {name net} $slew_nets {
   set ly [expr {double($ly) / [llength $loads]}]
   set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
   if {$far > 200 * $dbu || $driver eq ""} {
-    set location [list [expr {($sx + $lx) / 2 / $dbu}] [expr {($sy + $ly) / 2 / $dbu}]]
+    lassign [clear_point $sx $sy $lx $ly {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9}] x y
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     set name ${eco_tag}_split_$split
     incr split
   } else {
@@ -217,8 +247,7 @@ puts "eco: $split long nets split, $driven short nets given a driving buffer, $s
 # ss_100C_1v60, and its earliest leaves (the drain's data registers in R4)
 # came 0.47 ns below the mean. A leaf net whose port registers arrive more
 # than port_early below the mean on extraction gets a clkbuf_2 ahead of its
-# registers. This runs in the last round only (ECO_PORT_BALANCE), on the
-# extraction in which setup and slew have settled.
+# registers. The Makefile turns this on (ECO_PORT_BALANCE).
 set port_early 0.40
 set port_balance [expr {[info exists ::env(ECO_PORT_BALANCE)] && $::env(ECO_PORT_BALANCE)}]
 
@@ -342,6 +371,29 @@ proc refresh_routes {} {
   global_route -start_incremental
 }
 
+# Only new and resized cells move in legalization
+proc legalize_new {} {
+  global block before
+  set locked {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr moved
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  return $moved
+}
+
+legalize_new
 refresh_routes
 
 # Nets that repair creates have no extracted parasitics, and with the SPEF
@@ -365,25 +417,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 refresh_routes
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 
-# Only new and resized cells move in legalization
-set touched {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend touched $inst
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-puts "eco: [llength $touched] new or resized cells"
+set touched [legalize_new]
+puts "eco: $touched new or resized cells"
 estimate_parasitics -placement
 report_corners eco_repaired
 

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage $flow_build/5_4_eco.odb func {slow fast}
+load_stage $flow_build/5_3_eco.odb func {slow fast}
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]

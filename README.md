@@ -102,7 +102,7 @@ The specification, the interface, the review record, the two Murphi models,
 the reference model and the testbench are complete, and the testbench meets
 the stated throughput, mutant and coverage figures. The approved-cell views
 and their check, the constraints of both modes, the flow from synthesis to
-GDS by make (scan chains, clock trees, routing, two ECO rounds and the final
+GDS by make (scan chains, clock trees, routing, an ECO round and the final
 stage), the hand-off views (`make views`) and the project's own checks in
 `make signoff` are complete too. CI runs the function checks with coverage,
 the flow through global placement with the floorplan check, and the early
@@ -134,7 +134,7 @@ The other targets are given in the following table.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | builds and runs the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement and repair |
-| `make final` | clock trees, routing, two ECO rounds and the final database and GDS |
+| `make final` | clock trees, routing, an ECO round and the final database and GDS |
 | `make signoff` | everything to GDS, the whole sign-off run and the project's own checks, with `SIGNOFF_FLAGS=--record` to record the figures |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 
