@@ -59,11 +59,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The incremental router starts from the database's guides and reroutes
-# only the nets that change. A whole-block global route of R4's first round
-# left one overflowing gcell at an SRAM pin row, which the detailed router
-# refused (DRT-0352).
-global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 
 # Pins over a tightened slew limit on the extracted parasitics. The SDC's
@@ -363,14 +358,6 @@ if {$port_balance} {
 # Repair on estimates
 # ------------------------------------------------------------------------------
 
-# Routes are brought up to date after each step, because the resizer
-# rebuffers along them and stopped on pins that resized cells had moved
-# off their routes (GRT-0703, run R4)
-proc refresh_routes {} {
-  global_route -end_incremental
-  global_route -start_incremental
-}
-
 # Only new and resized cells move in legalization
 proc legalize_new {} {
   global block before
@@ -394,7 +381,6 @@ proc legalize_new {} {
 }
 
 legalize_new
-refresh_routes
 
 # Nets that repair creates have no extracted parasitics, and with the SPEF
 # as the only source the resizer saw them as bare pins. Its long-wire
@@ -412,9 +398,7 @@ report_corners eco_estimated
 
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
 repair_design -slew_margin 25 -cap_margin 10
-refresh_routes
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-refresh_routes
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 
 set touched [legalize_new]
@@ -422,7 +406,16 @@ puts "eco: $touched new or resized cells"
 estimate_parasitics -placement
 report_corners eco_repaired
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# The repair runs with no router attached, and the whole block is routed
+# globally afterwards with the global route stage's layer adjustments. With
+# the incremental router, repair_timing stopped on GRT-0703 in every try of
+# runs R4 and R5, also with the routes brought up to date after each step.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $reports/congestion_eco.rpt
 set overflows 0
 if {[file exists $reports/congestion_eco.rpt]} {
   set congestion [open $reports/congestion_eco.rpt]
