@@ -410,19 +410,25 @@ report_corners eco_repaired
 # globally afterwards with the global route stage's layer adjustments. With
 # the incremental router, repair_timing stopped on GRT-0703 in every try of
 # runs R4 and R5, also with the routes brought up to date after each step.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-global_route -congestion_iterations 50 -allow_congestion \
-  -congestion_report_file $reports/congestion_eco.rpt
-set overflows 0
-if {[file exists $reports/congestion_eco.rpt]} {
-  set congestion [open $reports/congestion_eco.rpt]
-  set overflows [regexp -all {violation type:} [read $congestion]]
-  close $congestion
+# One gcell beside an SRAM's pin row kept no track at the global route
+# stage's adjustments (capacity 0, R5), which the detailed router refuses
+# (DRT-0352). The adjustments are eased step by step until none overflows.
+foreach adjustments {{0.45 0.30 0.10 0.10} {0.30 0.20 0.05 0.05} {0.15 0.10 0.0 0.0}} {
+  foreach layer {met1 met2 met3 met4} adjustment $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  file delete -force $reports/congestion_eco.rpt
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $reports/congestion_eco.rpt
+  set overflows 0
+  if {[file exists $reports/congestion_eco.rpt]} {
+    set congestion [open $reports/congestion_eco.rpt]
+    set overflows [regexp -all {violation type:} [read $congestion]]
+    close $congestion
+  }
+  puts "eco: $overflows global route overflows at adjustments $adjustments"
+  if {$overflows == 0} break
 }
-puts "eco: $overflows global route overflows"
 if {$overflows > 0} { error "eco: $overflows global route overflows" }
 
 # Every signal wire is removed and the block is routed again from its global
