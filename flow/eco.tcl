@@ -406,13 +406,25 @@ puts "eco: $touched new or resized cells"
 estimate_parasitics -placement
 report_corners eco_repaired
 
+# Every signal wire is removed and the block is routed again from new global
+# routes. The global router takes a net that still has wires as routed and
+# its wires as obstructions, which left a gcell with no track (R5). Routing
+# only the touched nets stopped on a flop whose reset net had been
+# rebuffered (DRT-1231): the untouched wires around it left its RESET_B pin
+# no access point, and the router keeps no usable state after that error.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
 # The repair runs with no router attached, and the whole block is routed
 # globally afterwards with the global route stage's layer adjustments. With
 # the incremental router, repair_timing stopped on GRT-0703 in every try of
 # runs R4 and R5, also with the routes brought up to date after each step.
-# One gcell beside an SRAM's pin row kept no track at the global route
-# stage's adjustments (capacity 0, R5), which the detailed router refuses
-# (DRT-0352). The adjustments are eased step by step until none overflows.
+# The detailed router refuses guides over a full gcell (DRT-0352), so the
+# adjustments are eased step by step until none overflows.
+pin_access
 foreach adjustments {{0.45 0.30 0.10 0.10} {0.30 0.20 0.05 0.05} {0.15 0.10 0.0 0.0}} {
   foreach layer {met1 met2 met3 met4} adjustment $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -430,16 +442,6 @@ foreach adjustments {{0.45 0.30 0.10 0.10} {0.30 0.20 0.05 0.05} {0.15 0.10 0.0 
   if {$overflows == 0} break
 }
 if {$overflows > 0} { error "eco: $overflows global route overflows" }
-
-# Every signal wire is removed and the block is routed again from its global
-# routes. Routing only the touched nets stopped on a flop whose reset net had
-# been rebuffered (DRT-1231): the untouched wires around it left its RESET_B
-# pin no access point, and the router keeps no usable state after that error.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 
 # ------------------------------------------------------------------------------
 # Routing and fill
