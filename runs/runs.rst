@@ -40,6 +40,10 @@ S3     2b1ef07   24    whole sign-off      -0.743    n/a        +0.014    0     
 R2     2b1ef07   24    detail route        -0.617    -2.008     -0.057    0         0      n/a      n/a         r1_release.rst
 R3     2b1ef07   24    ECO round 2, final  +0.151    0          +0.043    0         0      63,031   565,865     r1_release.rst
 S4     2b1ef07   24    whole sign-off      +0.160    0          +0.042    0         0      63,031   579,663     r1_release.rst
+R4     2b1ef07   24    detailed route      +0.144    0          +0.048    0         0      n/a      n/a         r5_closure.rst
+R5     2b1ef07   24    ECO round, final    +0.180    0          +0.043    0         0      66,990   607,643     r5_closure.rst
+S6     2b1ef07   24    whole sign-off      +0.175    0          +0.043    0         1      66,990   620,393     r5_closure.rst
+S7     2b1ef07   24    release sign-off    +0.175    0          +0.043    0         1      66,990   620,393     r5_closure.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  =====  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
@@ -68,3 +72,14 @@ the ECO on placement estimates, and S4 the recorded whole sign-off run on
 R3's final database; S5 repeated S4 with the pending list updated.
 S4's cell area is the sign-off command's figure, which counts more than
 the flow's own report of R3.
+
+R4 and R5 are clean rebuilds by ``make signoff`` on fresh clones (flow
+commits 5311ba4 and 45f0fb7 to detailed routing, identical in their
+figures). R4's row is its routed database on the flow's extraction, before
+the ECO, which stopped in R4 (record, section 4). R5's clone took the ECO
+fixes by ``git pull`` up to commit df298e1, and its row is the final stage's
+own report on the flow's extraction. S6 is the sign-off run of R5's make,
+S7 the release run and S8 a repeat of S6 with the pending list up to date,
+all on R5's final database. R5's cell count is the flow's own, S6's area the sign-off command's
+figure.
+

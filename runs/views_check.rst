@@ -214,3 +214,21 @@ section 1. The GDS, the netlist and the SPEF are copies of the final stage's
 files and were not compared with anything. The LEF's SIZE is still the
 bounding box, so a chip placer that knows no OVERLAP layer treats the notch
 as part of the block, and the tag array must be placed there by hand.
+
+9. Run V4: release views of R5
+==============================
+
+V4 made the views with ``make views`` in R5's clone, from R5's final
+database, and checked them with ``make check-views`` (four threads). The
+check passed. All 832 LEF pins matched the database with none missing,
+moved or extra, and the largest arc difference per corner is given in the
+following table.
+
+==============  ===============================  ==================
+Corner          Largest clock-to-output          Largest setup or
+                difference (port)                hold difference
+==============  ===============================  ==================
+ss_100C_1v60    -3.97 ps (``drn_data[63]``)      +0.01 ps
+tt_025C_1v80    -3.59 ps (``drn_data[63]``)      0.00 ps
+ff_n40C_1v95    -2.89 ps (``drn_data[63]``)      0.00 ps
+==============  ===============================  ==================
