@@ -184,39 +184,71 @@ The clocks at the block's pins are given in the following table.
 
 Either phase of the divided clock is allowed, because the block sees only
 the pins. The block was timed with the rising edges of the two pins aligned,
-and its two trees are balanced against each other. Paths between the
+and its two trees are balanced against each other by the flow's branch balance
+(their port-register means differ by 0.333 ns at ss_100C_1v60 in R5). Paths between the
 domains lie inside the block and do not appear in the Liberty views, so any
 difference in arrival between the two pins adds to them (section 10.1).
 
-The insertion delay of each tree and its spread are given in the following
-table. The mean arrival at the registers and the greatest offset of a port
-register from that mean come from run S5. The least and greatest insertion
-delay and the skew over all registers will come from a clock report of the
-final database, which has not been run, and their cells read "clock
-report".
+The insertion delay of each tree and the spread of arrival at the port
+registers come from the clock report of the final database of run R5 (own
+script ``flow/clock_report.tcl``, one OpenROAD run per corner on the flow's
+extraction). Each figure is the late arrival of the rising edge at a
+register clock pin, with the SDC's 5% late derate on the clock path, so the
+underated delay is the figure divided by 1.05. The mean arrival at the port
+registers of each clock and their greatest offset from that mean are given
+in the following table.
 
-.. table:: Clock insertion delay and skew
+.. table:: Port register arrival, run R5
 
-   ============  ==========  ============  ========  ===============  ============  =============
-   Clock         Mode        Corner        Mean      Port registers,  Least and     Skew over
-                                           arrival   greatest offset  greatest      all registers
-   ============  ==========  ============  ========  ===============  ============  =============
-   ``core_clk``  func        ss_100C_1v60  3.920 ns  0.545 ns         clock report  clock report
-   ``core_clk``  func        tt_025C_1v80  2.168 ns  0.276 ns         clock report  clock report
-   ``core_clk``  func        ff_n40C_1v95  1.422 ns  0.171 ns         clock report  clock report
-   ``reg_clk``   func        ss_100C_1v60  3.775 ns  0.032 ns         clock report  clock report
-   ``reg_clk``   func        tt_025C_1v80  2.070 ns  0.021 ns         clock report  clock report
-   ``reg_clk``   func        ff_n40C_1v95  1.373 ns  0.015 ns         clock report  clock report
-   ``scan_clk``  scan_shift  ss_100C_1v60  3.917 ns  0.548 ns         clock report  clock report
-   ``scan_clk``  scan_shift  tt_025C_1v80  2.166 ns  0.278 ns         clock report  clock report
-   ``scan_clk``  scan_shift  ff_n40C_1v95  1.421 ns  0.172 ns         clock report  clock report
-   ============  ==========  ============  ========  ===============  ============  =============
+   ============  ==============  ============  ========  ===============
+   Clock         Port registers  Corner        Mean      Greatest offset
+   ============  ==============  ============  ========  ===============
+   ``core_clk``  1115            ss_100C_1v60  4.294 ns  0.464 ns
+   ``core_clk``  1115            tt_025C_1v80  2.405 ns  0.245 ns
+   ``core_clk``  1115            ff_n40C_1v95  1.574 ns  0.157 ns
+   ``reg_clk``   174             ss_100C_1v60  3.961 ns  0.233 ns
+   ``reg_clk``   174             tt_025C_1v80  2.169 ns  0.128 ns
+   ``reg_clk``   174             ff_n40C_1v95  1.442 ns  0.085 ns
+   ============  ==============  ============  ========  ===============
 
-The mean arrivals of the two functional trees differ by 0.145 ns at
-ss_100C_1v60, 0.098 ns at tt_025C_1v80 and 0.049 ns at ff_n40C_1v95. The
-port register offset of ``core_clk`` at ss_100C_1v60 is over its 0.5 ns
-limit on three SQ address registers, which stands open in the sign-off
-report.
+The arrivals over all registers, grouped into branches by the clock port at
+the root and by whether a clock gate lies on the way, are given in the
+following table. The SRAM clock pins are the two clock pins of each of the
+six macros.
+
+.. table:: Insertion delay by branch, run R5
+
+   ==============================  ====  ============  ========  ========  ========  ========
+   Branch                          Pins  Corner        Least     Mean      Greatest  Spread
+   ==============================  ====  ============  ========  ========  ========  ========
+   ``core_clk`` ungated registers  3382  ss_100C_1v60  3.738 ns  4.225 ns  4.568 ns  0.830 ns
+   ``core_clk`` ungated registers  3382  tt_025C_1v80  2.102 ns  2.368 ns  2.556 ns  0.454 ns
+   ``core_clk`` ungated registers  3382  ff_n40C_1v95  1.382 ns  1.552 ns  1.669 ns  0.287 ns
+   ``core_clk`` gated registers    4200  ss_100C_1v60  3.708 ns  4.209 ns  4.716 ns  1.008 ns
+   ``core_clk`` gated registers    4200  tt_025C_1v80  2.032 ns  2.305 ns  2.592 ns  0.560 ns
+   ``core_clk`` gated registers    4200  ff_n40C_1v95  1.323 ns  1.496 ns  1.685 ns  0.362 ns
+   ``reg_clk`` registers           176   ss_100C_1v60  3.856 ns  3.960 ns  4.193 ns  0.337 ns
+   ``reg_clk`` registers           176   tt_025C_1v80  2.110 ns  2.168 ns  2.297 ns  0.187 ns
+   ``reg_clk`` registers           176   ff_n40C_1v95  1.403 ns  1.442 ns  1.527 ns  0.124 ns
+   SRAM clock pins                 12    ss_100C_1v60  3.289 ns  4.108 ns  4.517 ns  1.228 ns
+   SRAM clock pins                 12    tt_025C_1v80  1.845 ns  2.301 ns  2.520 ns  0.675 ns
+   SRAM clock pins                 12    ff_n40C_1v95  1.207 ns  1.503 ns  1.641 ns  0.435 ns
+   ==============================  ====  ============  ========  ========  ========  ========
+
+The mean arrivals at the port registers of the two functional trees differ
+by 0.333 ns at ss_100C_1v60, 0.236 ns at tt_025C_1v80 and 0.132 ns at
+ff_n40C_1v95. The sign-off run S7 measures port skew on its own set of port
+registers (1,131 on ``core_clk`` and 173 on ``reg_clk``) without derate, and
+passes it at every corner. Its greatest offset at ss_100C_1v60 is 0.388 ns
+on ``core_clk`` against the 0.5 ns limit, and in scan shift the 1,380 port
+registers of ``scan_clk`` arrive at a mean of 4.015 ns with a greatest
+offset of 0.394 ns.
+
+The chip must time the block with propagated clocks. The Liberty views carry
+the block's insertion delay in their arcs, counted from the clock pin, so the
+chip's own delay up to the pin must come from its propagated tree. With an
+ideal clock at the pin the chip would leave that delay out of every path
+into and out of the block.
 
 6. Resets
 =========
@@ -273,31 +305,31 @@ so the chip's grid must reach the notch edge past the tag array. Each net
 has 110 ends, and sign-off feeds those points, and no others, with ideal
 supplies.
 
-The current of each end is derived from the power of run S5, 120.6 mW on the
+The current of each end is derived from the power of run S7, 124.1 mW on the
 testbench's workload at tt_025C_1v80, which is an estimate because 30 mW of
 it is the assumed 5 mW per macro. At 1.8 V each net carries
-120.6 / 1.8 = 67.0 mA, and shared evenly over the 110 ends that is 0.61 mA
+124.1 / 1.8 = 69.0 mA, and shared evenly over the 110 ends that is 0.63 mA
 an end. The split by position in the following table takes each cell's
-power from the S5 power report to its nearest strap, shares each macro's
+power from the S7 power report to its nearest strap, shares each macro's
 power, its 5 mW included, over the straps that cross the macro, and divides
 each strap's current between its two ends in inverse proportion to their
 distances.
 
-.. table:: Feed current per net, estimate from run S5
+.. table:: Feed current per net, estimate from run S7
 
    ==================================  ==========  =============  =============
    Ends                                Ends        All ends       Largest end
                                        (VDD, VSS)  (VDD, VSS)     (VDD, VSS)
    ==================================  ==========  =============  =============
-   west ends of full-width straps      27, 28      25.3, 25.5 mA  1.26, 1.31 mA
-   east ends of full-width straps      27, 28      16.8, 16.9 mA  0.89, 0.87 mA
-   west ends of northwest-arm straps   28, 27      12.5, 12.3 mA  0.63, 0.69 mA
-   notch ends of northwest-arm straps  28, 27      12.5, 12.3 mA  0.66, 0.79 mA
-   all ends                            110, 110    67.0, 67.0 mA  1.26, 1.31 mA
+   west ends of full-width straps      27, 28      26.1, 26.4 mA  1.24, 1.28 mA
+   east ends of full-width straps      27, 28      17.4, 17.5 mA  0.91, 0.87 mA
+   west ends of northwest-arm straps   28, 27      12.7, 12.5 mA  0.66, 0.82 mA
+   notch ends of northwest-arm straps  28, 27      12.8, 12.6 mA  0.79, 0.87 mA
+   all ends                            110, 110    69.0, 69.0 mA  1.24, 1.28 mA
    ==================================  ==========  =============  =============
 
-The block's static drop in S5 was 0.42% (7.52 mV) on ``VDD`` and 0.40%
-(7.19 mV) on ``VSS``, measured from the strap ends with 5 mW per macro added
+The block's static drop in S7 was 0.42% (7.63 mV) on ``VDD`` and 0.41%
+(7.30 mV) on ``VSS``, measured from the strap ends with 5 mW per macro added
 to the simulated power. The chip's own drop up to the strap ends adds to
 it, and the two together must stay within 3% per rail.
 
@@ -307,10 +339,10 @@ it, and the two together must stay within 3% per rail.
 The block has full scan in eight chains, stitched after global placement.
 In scan shift ``test_mode`` and ``scan_enable`` are 1, the shift clock runs
 at 25 MHz (40 ns) on both ``clk`` and ``reg_clk``, and both reset pins are
-held high. The chains of the final database (run R3) are given in the
+held high. The chains of the final database (run R5) are given in the
 following table. The order of the flops in each chain is in the netlist.
 
-.. table:: Scan chains, run R3
+.. table:: Scan chains, run R5
 
    =====  =============  ==============  =====  ===============================
    Chain  Input          Output          Flops  Clock domain
@@ -328,8 +360,8 @@ following table. The order of the flops in each chain is in the netlist.
 A full load of the chains takes 970 shift cycles, 38.8 us at 25 MHz. The
 approved list has no lockup latch, so chain 7 crosses from the core tree to
 the register tree once, and hold repair covers that step. The scan ports are
-timed at 16 ns each way against the shift clock. In run S5 scan shift had
-+16.22 ns of setup slack at ss_100C_1v60 and +0.042 ns of hold slack at
+timed at 16 ns each way against the shift clock. In run S7 scan shift had
++16.02 ns of setup slack at ss_100C_1v60 and +0.043 ns of hold slack at
 ff_n40C_1v95, both estimates because they cover paths through the SRAMs.
 Functional mode holds ``test_mode`` and ``scan_enable`` at 0. Scan capture
 is not signed off for this block, so the chip's test program must time its
@@ -375,8 +407,12 @@ several corners loaded every view takes the slow corner's clock-to-output
 and hides hold at the chip level. Every view is made from a copy of the SDC
 without ``set_driving_cell``, because the chip drives the ports with its own
 cells, and the ``buf_4`` of the block's timing would otherwise be counted
-into every arc and again by the chip's driver. The written SDC views name
-the SRAM's library cell with a wildcard library, so that they read with the
+into every arc and again by the chip's driver. The Liberty views are also
+written without ``set_load``, because ``write_timing_model`` kept the driver
+delays that it had computed with the SDC's 10 fF output load and then added
+the load again in its tables, so it counted the load twice (up to 63 ps in
+run V1). The mode SDCs keep ``set_load``. The written SDC views name the
+SRAM's library cell with a wildcard library, so that they read with the
 chip's copy of the kit. The Liberty views model the functional mode only.
 The SRAM has a typical timing view only, so every macro-based figure in the
 timing views is an estimate, and the sign-off report marks it as such.

@@ -177,7 +177,9 @@ S6 ended ``SIGNOFF FAIL lsq (not signed off): 27 passed; failed: drc,
 clocks, electrical``, because the pending list had been emptied ahead of it.
 S7, the release run, ended ``SIGNOFF FAIL lsq (not signed off): 28 passed;
 failed: drc, clocks, electrical``. S8 repeated S6 with the four misses on
-the pending list. The 31 slew pins are new in kind: output ports on the
+the pending list and ended ``SIGNOFF OPEN lsq (not signed off): 27 passed;
+open: drc, clocks, electrical``, with the same figures, recorded in
+``runs/signoff.csv``. The 31 slew pins are new in kind: output ports on the
 west edge (``cmp0_data``) whose port buffers sit 1.1 to 1.35 mm away, a net
 that the ECO's repair on extraction skips because its only load is a port.
 

@@ -44,6 +44,7 @@ R4     2b1ef07   24    detailed route      +0.144    0          +0.048    0     
 R5     2b1ef07   24    ECO round, final    +0.180    0          +0.043    0         0      66,990   607,643     r5_closure.rst
 S6     2b1ef07   24    whole sign-off      +0.175    0          +0.043    0         1      66,990   620,393     r5_closure.rst
 S7     2b1ef07   24    release sign-off    +0.175    0          +0.043    0         1      66,990   620,393     r5_closure.rst
+S8     2b1ef07   24    whole sign-off      +0.175    0          +0.043    0         1      66,990   620,393     r5_closure.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  =====  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The

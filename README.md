@@ -20,7 +20,7 @@ clean rebuild by `make signoff SIGNOFF_FLAGS=--record` on a fresh clone,
 from synthesis to GDS at eight threads (flow commit df298e1 for the ECO,
 RTL 2b1ef07). Its sign-off run S6 ended SIGNOFF FAIL, because the pending
 list had been emptied ahead of it, and the repeat S8, with the pending list
-brought up to date, has not finished at this commit. Four misses stand in
+brought up to date, ends SIGNOFF OPEN (27 checks pass; drc, clocks and electrical open on the pending rows). Four misses stand in
 `signoff/pending`: slew on 31 pins at ss_100C_1v60 (output ports on the
 west edge, worst 2.20 ns against 0.75 ns), one SRAM read-data pin over its
 Liberty load (35.4 fF against 27.6 fF), clock slew at tt_025C_1v80 on 324
@@ -74,7 +74,7 @@ R5's final database.
 | Scan | eight chains | 7,802 bits shifted, 0 mismatches | R5 own check | met, not signed off |
 | Unknown control outputs after reset | none | 0 | own check on the RTL (2b1ef07) | met |
 | Hand-off views | LEF, Liberty per corner, SDC per mode | match the database, largest arc difference 3.97 ps | V4 | closed |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL in S6 (27 checks pass; drc, clocks and electrical fail), S8 not finished | S6 | open |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (27 checks pass; drc, clocks and electrical open), four misses in `signoff/pending` | S8 | open |
 
 The required size is about 35,000 cells. The placements at 32 store entries
 held 59,038 to 64,921 cells (runs P1 to P5), so `SQ_ENTRIES` was set to 24,
