@@ -217,3 +217,23 @@ their ports in placement; neither was run. The SRAM load check reads the
 database before the ECO's reroute; a check after it was not run. The npc.2
 marker was not diagnosed. The correlation factors were measured on R3 only
 and not re-measured on R5. The second ECO round of R1 to R3 was dropped.
+
+7. Report excerpts
+==================
+
+The lines below are copied from S8's report and R5's ECO log.
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60 0.17453 ns (at least 0), flush_sq_index[1] to u_store_addr_queue/g_entry[16].u_gate/u_cell/GATE
+   output_setup/func/ss_100C_1v60 2.1405 ns (at least 0), u_control/flush_ready$_DFF_PN0_/Q to sta_ready
+   eco: 0 global route overflows at adjustments 0.45 0.30 0.10 0.10
+   [INFO DRT-0199]   Number of violations = 0.
+   deck pass ran 236 KLayout rules
+   rule/npc.2 fail 1 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (40.10, 1290.80) in lsq
+   SIGNOFF OPEN lsq (not signed off): 27 passed; open: drc, clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+The worst setup path runs from a flush input to the clock gate of a store
+queue entry. Global routing of the ECO left no overflow, and the detailed
+router ended with no marker; the one npc.2 marker is found only by the
+KLayout deck.
