@@ -135,9 +135,8 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $slew_nets] nets within 10% of the slew limit, [dict size $sram_nets] SRAM read-data nets within 10% of the load limit on extraction"
 
 # First point along the way from the source to the loads that lies clear of
-# every macro by 20 um. A buffer over an SRAM was legalized into a gcell
-# with no vertical track (R5, DRT-0352), and one left unplaced there gave
-# the resizer a pin that no route reached (GRT-0703).
+# every macro by 20 um, so that a split buffer is not legalized into the
+# narrow rows at a macro edge
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -423,7 +422,8 @@ foreach net [$block getNets] {
 # the incremental router, repair_timing stopped on GRT-0703 in every try of
 # runs R4 and R5, also with the routes brought up to date after each step.
 # The detailed router refuses guides over a full gcell (DRT-0352), so the
-# adjustments are eased step by step until none overflows.
+# adjustments are eased step by step until none overflows. Since the old
+# wires go first, the first step has sufficed (R5).
 pin_access
 foreach adjustments {{0.45 0.30 0.10 0.10} {0.30 0.20 0.05 0.05} {0.15 0.10 0.0 0.0}} {
   foreach layer {met1 met2 met3 met4} adjustment $adjustments {
