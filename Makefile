@@ -91,11 +91,11 @@ $(FLOW_BUILD)/3_3_detail_place.odb: flow/detail_place.tcl $(FLOW_BUILD)/3_2_repa
 $(FLOW_BUILD)/4_1_cts.odb:       flow/cts.tcl          $(FLOW_BUILD)/3_3_detail_place.odb
 $(FLOW_BUILD)/5_1_global_route.odb: flow/global_route.tcl $(FLOW_BUILD)/4_1_cts.odb
 $(FLOW_BUILD)/5_2_detail_route.odb: flow/detail_route.tcl $(FLOW_BUILD)/5_1_global_route.odb
-$(FLOW_BUILD)/5_3_eco.odb:       flow/eco.tcl flow/extract.tcl $(FLOW_BUILD)/5_2_detail_route.odb
+$(FLOW_BUILD)/5_3_eco.odb:       flow/eco.tcl flow/eco_route.tcl flow/extract.tcl scripts/spef_compare.py \
+    $(FLOW_BUILD)/5_2_detail_route.odb
 
-# One round repairs on the routed database's extraction and balances the
-# port registers' clock
-$(FLOW_BUILD)/5_3_eco.odb: STAGE_ENV = ECO_FROM=5_2_detail_route ECO_TO=5_3_eco ECO_PORT_BALANCE=1
+# One incremental round repairs what the routed database's extraction misses
+$(FLOW_BUILD)/5_3_eco.odb: STAGE_ENV = ECO_FROM=5_2_detail_route ECO_TO=5_3_eco PYTHON=$(PYTHON)
 
 $(FLOW_BUILD)/%.odb:
 	mkdir -p $(FLOW_BUILD)/logs
@@ -191,8 +191,6 @@ clock-report: $(FLOW_BUILD)/6_final.odb flow/clock_report.tcl
 	done
 
 # Supply current at each met5 feed point of a sign-off run
-FEED_SIGNOFF ?= $(SIGNOFF_OUT)
-
 feed-current: scripts/feed_current.py
 	$(PYTHON) scripts/feed_current.py --signoff $(FEED_SIGNOFF)
 
@@ -254,6 +252,7 @@ ci: function ci-flow ci-early
 OWN_CHECKS ?= check-scan check-xprop check-hold-share check-utilization check-cells-final
 
 SIGNOFF_OUT ?= build/signoff/lsq
+FEED_SIGNOFF ?= $(SIGNOFF_OUT)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -664,6 +664,39 @@ There is no false path and no multicycle path. The SRAM address and mask pins
 are held to the design's 0.75 ns slew limit in place of the view's 0.04 ns,
 for the reason given in section 5.
 
+8.7 Long wires and slew margins
+-------------------------------
+
+The ``cmp0_data`` pins are on the west edge, and their registers sit up to
+1.35 mm east. On the routed database of run R10, before its ECO, six of
+those ports read 0.95 to 1.37 ns of slew at ss_100C_1v60 against the
+0.75 ns limit, each driven by one buffer over the whole wire. Repair at
+placement and at global route leaves such a net alone, because its only
+load is the port. The ECO therefore splits every net within 10% of the slew
+limit whose loads lie over 200 um away with one buf_8 for every 400 um of
+its length, placed on the straight or L-shaped route clear of the macros.
+A buf_8 at ss_100C_1v60 gives 0.025 ns of output slew plus 2.37 ns per pF
+of load. Met2, the most resistive routing layer, has 1.2 ohm per um at that
+corner, and the routed wires extract at about 0.27 fF per um. Over 400 um
+the buffer sees 0.108 pF (0.28 ns), and the wire adds 0.9 r c L^2 or about
+0.05 ns, so the far end reads about 0.33 ns.
+
+Repeaters on every wire over 500 um at placement (``repair_design
+-max_wire_length``) were tried in run R13 and are not in the flow. They
+added 580 buffers, and the global routes of that placement took several
+clock nets on detours (guides of 3.6 to 4.1 mm on nets that span 0.4 mm),
+which left setup at -1.5 ns or worse after repair at global route (runs
+R13 and G6).
+
+Global-route estimates were compared with the flow's extraction of the
+routed database for the 8,892 pins of run R10 that read over 0.5 ns of slew
+on extraction. The ratio of extracted to estimated slew has a median of
+0.98 to 1.10 and a 90th percentile of 1.10 to 1.23 across that range. Of
+the 221 pins over 0.675 ns on extraction, 206 were under it on the
+estimate, so repair at global route with its 10% margin leaves them to the
+ECO, which repairs every pin over 90% of the limit on extraction. A 20%
+margin at global route was part of run R13 and was not taken with it.
+
 9. Throughput and queue depth
 =============================
 

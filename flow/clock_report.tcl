@@ -32,32 +32,6 @@ proc line {text} {
 # Branches
 # ------------------------------------------------------------------------------
 
-proc clock_gate {inst} {
-  return [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
-}
-
-# Clock port at the root of a clock pin, and whether a gate lies between
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  set gated 0
-  for {set depth 0} {$depth < 60} {incr depth} {
-    if {$net eq "NULL"} { return {} }
-    foreach bterm [$net getBTerms] { return [list [$bterm getName] $gated] }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-    }
-    if {$driver eq ""} { return {} }
-    if {[clock_gate $driver]} {
-      set gated 1
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  return {}
-}
-
 set branches [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -67,7 +41,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {![regexp {^sky130_fd_sc_hd__s?e?df} $master]} continue
+  if {![data_register $inst]} continue
   lassign [clock_root [$inst findITerm CLK]] port gated
   if {$port eq "reg_clk"} {
     dict lappend branches "reg_clk registers" [get_pins [$inst getName]/CLK]
@@ -95,76 +69,11 @@ foreach branch {"core_clk ungated registers" "core_clk gated registers" "reg_clk
 # Port registers
 # ------------------------------------------------------------------------------
 
-# Registers that capture an input port or launch to an output port, found
-# through the combinational cells in the database
-proc register {inst} {
-  return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
-}
-
-proc stop_cell {inst} {
-  global sram_master
-  set master [[$inst getMaster] getName]
-  return [expr {$master eq $sram_master || [string match sky130_fd_sc_hd__sdlclkp_* $master]}]
-}
-
-set port_pins [dict create]
-set seen [dict create]
-set front {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|reg_clk|rst_n|test_mode|scan_)} [$bterm getName]]} continue
-  if {[$bterm getNet] ne "NULL"} { lappend front [$bterm getNet] }
-}
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      if {[register $inst]} {
-        if {[[$iterm getMTerm] getName] eq "D"} { dict set port_pins [$inst getName] 1 }
-      } elseif {![stop_cell $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-        }
-      }
-    }
-  }
-  set front $next
-}
-
-set seen [dict create]
-set front {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_* [$bterm getName]]} continue
-  if {[$bterm getNet] ne "NULL"} { lappend front [$bterm getNet] }
-}
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      if {[register $inst]} {
-        dict set port_pins [$inst getName] 1
-      } elseif {![stop_cell $inst]} {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
-        }
-      }
-    }
-  }
-  set front $next
-}
-
+# Registers that capture an input port or launch to an output port
 set by_clock [dict create]
-foreach name [dict keys $port_pins] {
-  set inst [$block findInst $name]
+foreach inst [port_registers] {
   set port [lindex [clock_root [$inst findITerm CLK]] 0]
-  if {$port ne ""} { dict lappend by_clock $port [get_pins $name/CLK] }
+  if {$port ne ""} { dict lappend by_clock $port [get_pins [$inst getName]/CLK] }
 }
 line [format "%-28s %6s %8s %8s %8s %8s" "port registers" pins least mean greatest offset]
 foreach port {clk reg_clk} {
@@ -195,28 +104,10 @@ read_sdc $func_sdc
 # SRAM read-data loads
 # ------------------------------------------------------------------------------
 
-# Liberty load limit of the read-data pins, in pF
-set sram_load_limit 0.02756
 line [format "%-40s %8s %8s %8s" "SRAM read-data pins" worst limit margin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
-  set worst 0.0
-  set worst_pin ""
-  foreach iterm [$inst getITerms] {
-    if {![regexp {^dout[01]} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    if {[llength [[$iterm getNet] getITerms]] < 2} continue
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    with_output_to_variable text [list report_net -digits 5 [get_full_name [get_nets -of_objects $pin]]]
-    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
-      error "clock_report: no load for [get_full_name $pin]"
-    }
-    set load [expr {$high eq "" ? $low : $high}]
-    if {$load > $worst} {
-      set worst $load
-      set worst_pin [[$iterm getMTerm] getName]
-    }
-  }
-  line [format "%-40s %8.2f %8.2f %7.0f%%" "[$inst getName]/$worst_pin" [expr {$worst * 1e3}] \
+foreach entry [sram_worst_loads [sram_read_loads]] {
+  lassign $entry inst pin worst
+  line [format "%-40s %8.2f %8.2f %7.0f%%" "[$inst getName]/$pin" [expr {$worst * 1e3}] \
     [expr {$sram_load_limit * 1e3}] [expr {100 * (1 - $worst / $sram_load_limit)}]]
 }
 

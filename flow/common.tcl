@@ -139,3 +139,125 @@ proc report_corners {stage} {
     puts [format "%s: %-13s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $stage $scene {*}$figures]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Registers, clock roots and SRAM read-data loads
+# ------------------------------------------------------------------------------
+
+proc data_register {inst} {
+  return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
+}
+
+proc clock_gate_cell {inst} {
+  return [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
+}
+
+# Clock port at the root of a clock pin, through buffers and gates, and
+# whether a gate lies between; an empty list when none is found
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  set gated 0
+  for {set depth 0} {$depth < 60} {incr depth} {
+    if {$net eq "NULL"} { return {} }
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] $gated] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    if {[clock_gate_cell $driver]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} { return {} }
+      set net [$input getNet]
+    }
+  }
+  return {}
+}
+
+# Registers that capture a data input port or launch to an output port,
+# found through the combinational cells; the search stops at SRAMs and
+# clock gates
+proc port_registers {} {
+  global sram_master
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set seen [dict create]
+    set front {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne $direction || [$bterm getNet] eq "NULL"} continue
+      if {[regexp {^(clk|reg_clk|rst_n|test_mode|scan_)} [$bterm getName]]} continue
+      lappend front [$bterm getNet]
+    }
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[dict exists $seen [$inst getName]]} continue
+          dict set seen [$inst getName] 1
+          if {[data_register $inst]} {
+            if {$direction eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] $inst }
+          } elseif {[[$inst getMaster] getName] ne $sram_master && ![clock_gate_cell $inst]} {
+            foreach other [$inst getITerms] {
+              if {[$other getNet] eq "NULL"} continue
+              if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict values $found]
+}
+
+# Largest total load of a net over the loaded corners, in pF
+proc net_load {net} {
+  # the body runs in the scope of with_output_to_variable, so the name goes in as a word
+  with_output_to_variable report [list report_net -digits 5 [get_full_name $net]]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+    error "no load in report_net for [get_full_name $net]"
+  }
+  return [expr {$high eq "" ? $low : $high}]
+}
+
+# Liberty load limit of the SRAM read-data pins, in pF
+set sram_load_limit 0.02756
+
+# Load of every connected SRAM read-data net: a list of
+# {macro pin net load}, with the load in pF on the parasitics loaded
+proc sram_read_loads {} {
+  global sram_master
+  set loads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^dout[01]} $pin] || [$iterm getNet] eq "NULL"} continue
+      if {[llength [[$iterm getNet] getITerms]] < 2} continue
+      set load [net_load [get_nets -of_objects [get_pins [$inst getName]/$pin]]]
+      lappend loads [list $inst $pin [$iterm getNet] $load]
+    }
+  }
+  return $loads
+}
+
+# Worst read-data load of each SRAM: {macro pin load}, in placement order
+proc sram_worst_loads {loads} {
+  set worst [dict create]
+  foreach entry $loads {
+    lassign $entry inst pin net load
+    set name [$inst getName]
+    if {![dict exists $worst $name] || $load > [lindex [dict get $worst $name] 2]} {
+      dict set worst $name [list $inst $pin $load]
+    }
+  }
+  return [dict values $worst]
+}

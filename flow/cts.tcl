@@ -71,6 +71,60 @@ foreach port {clk reg_clk} {
     -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMax]) / $dbu + 12.0}]]
 }
 
+# The tree builder leaves the register tree's feed buffer beside that tree's
+# root, so the clock root's net ran 1.4 mm to two tree roots 1.2 mm apart
+# (slew 0.64 ns at the slow corner after routing, 0.75 ns after the ECO's
+# reroute, in run R8). A feed buffer (a clock buffer that drives one clock
+# buffer) on a port root's net moves to the net's rectilinear Steiner point,
+# the median of its pins, so that the root's net and the feed's net each
+# carry a part of the wire. The detailed placement below legalizes it.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc move_feed_buffers {port} {
+  global block dbu
+  set root [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set net [[$root findITerm X] getNet]
+  set xs {}
+  set ys {}
+  set feeds {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    set inst [$iterm getInst]
+    if {$inst eq $root || ![clock_buffer $inst]} continue
+    set below [[$inst findITerm X] getNet]
+    set loads {}
+    foreach load [$below getITerms] {
+      if {[$load isInputSignal]} { lappend loads [$load getInst] }
+    }
+    if {[llength $loads] == 1 && [clock_buffer [lindex $loads 0]]} { lappend feeds $inst }
+  }
+  if {[llength $xs] < 3} return
+  set x [median $xs]
+  set y [median $ys]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      error "cts: the Steiner point of [$net getName] lies in [$macro getName]"
+    }
+  }
+  foreach feed $feeds {
+    lassign [$feed getLocation] fx fy
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
+    puts [format "cts: feed buffer %s moved from (%.0f, %.0f) to (%.0f, %.0f) um on %s" \
+      [$feed getName] [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$net getName]]
+  }
+}
+
+foreach port {clk reg_clk} { move_feed_buffers $port }
+
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -385,6 +439,61 @@ set core_branches [lsort -real -index 1 [list \
 lassign [lindex $core_branches 1] late_branch target
 delay_branch [lindex $core_branches 0 0] $target
 delay_branch register $target
+
+# ------------------------------------------------------------------------------
+# Port register balance
+# ------------------------------------------------------------------------------
+
+# Port skew is judged against the mean clock arrival of the port registers.
+# A leaf net whose core_clk port registers arrive over port_early below that
+# mean gets a clock buffer ahead of its registers: a clkbuf_8 for more than
+# eight, else a clkbuf_4 (a clkbuf_2 there gave 309 ps of slew in run R5).
+# On run R10 the extracted deviations from the mean were 1.52 times these
+# placement estimates (correlation 0.93), so 0.26 ns here stands for the
+# 0.40 ns on extraction at which the ECO balanced them until release 1.0.
+set port_early 0.26
+set port_pins {}
+foreach inst [port_registers] {
+  if {[lindex [clock_root [$inst findITerm CLK]] 0] ne "clk"} continue
+  lappend port_pins [list $inst [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
+}
+set port_mean [expr {[tcl::mathop::+ {*}[lmap entry $port_pins { lindex $entry 1 }]] / max(1, [llength $port_pins])}]
+set early_nets [dict create]
+foreach entry $port_pins {
+  lassign $entry inst arrival
+  if {$arrival < $port_mean - $port_early} {
+    set net [[$inst findITerm CLK] getNet]
+    dict set early_nets [$net getName] $net
+  }
+}
+set skew_buffers 0
+foreach {name net} $early_nets {
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [register_clock_pin $iterm]} {
+      lappend pins [clock_pin_of [$iterm getInst]]
+      lassign [pin_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $pins]} continue
+  set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}]
+  set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]
+  insert_buffer -load_pins $pins \
+    -buffer_cell [expr {[llength $pins] > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}] \
+    -buffer_name port_skew_$skew_buffers -net_name port_skew_$skew_buffers -location [list $x $y]
+  incr skew_buffers
+}
+estimate_parasitics -placement
+set late_pins [lmap entry $port_pins { get_pins [[lindex $entry 0] getName]/CLK }]
+set arrivals [lmap pin $late_pins { get_property $pin arrival_max_rise }]
+puts [format "cts: %d core_clk port registers, mean clock arrival %.3f ns, %d early leaf nets delayed;\
+  now %.3f to %.3f ns, mean %.3f ns" [llength $port_pins] $port_mean $skew_buffers \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 
 # ------------------------------------------------------------------------------
 # Repair

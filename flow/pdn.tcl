@@ -43,6 +43,63 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+# pdngen leaves no via (PDN-0110) where a met5 strap edge overlaps the end of a
+# core met4 strap or macro ring side by only 0.24 or 0.26 um, less than the
+# 1.18 um that one via4 needs. Each such met4 shape has 14 or more via4
+# elsewhere, and the stage stops on any met4 shape that has none.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set met4 {}
+  set via4 {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        if {[[$sbox getTechLayer] getName] eq "met4"} {
+          lappend met4 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} { set via [$sbox getTechVia] }
+      if {[[$via getBottomLayer] getName] eq "met4"} {
+        lappend via4 [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] \
+          [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+      }
+    }
+  }
+
+  # macro ring sides
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      if {[$layer getName] eq "met4"} {
+        lappend met4 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $met4] || ![llength $via4]} {
+    error "pdn: no met4 shapes or via4 found on $name"
+  }
+
+  set floating 0
+  foreach shape $met4 {
+    lassign $shape x0 y0 x1 y1
+    set joined 0
+    foreach point $via4 {
+      lassign $point x y
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} { incr floating }
+  }
+  puts "pdn: $name has [llength $met4] met4 shapes and [llength $via4] via4, $floating shapes without via4"
+  if {$floating} { error "pdn: $floating met4 shapes of $name have no via4 to met5" }
+}
+
 source [file join [file dirname [info script]] rails.tcl]
 cut_rails_at_macros
 
