@@ -185,31 +185,38 @@ The clocks at the block's pins are given in the following table.
 Either phase of the divided clock is allowed, because the block sees only
 the pins. The block was timed with the rising edges of the two pins aligned,
 and its two trees are balanced against each other by the flow's branch
-balance (their port-register means differ by 0.364 ns at ss_100C_1v60 in
-R10). Paths between the domains lie inside the block and do not appear in
+balance (their port-register means differ by 0.140 ns at ss_100C_1v60 in
+R15). Paths between the domains lie inside the block and do not appear in
 the Liberty views, so any difference in arrival between the two pins adds to
 them (section 10.1).
 
+From release 1.1 the clock tree stage also balances the port registers. It
+adds a clock buffer ahead of every leaf whose ``core_clk`` port registers
+arrive early (14 leaves in R15), which the ECO did on the routed database in
+release 1.0. The same stage moves the register tree's feed buffer
+(``clkbuf_regs_0_core_clk``) from beside that tree's root to the Steiner
+point of the clock root's net, so that the two nets share the wire.
+
 The insertion delay of each tree and the spread of arrival at the port
-registers come from the clock report of the final database of run R10, made
-by the ``make signoff`` of run S13 (own script ``flow/clock_report.tcl``,
+registers come from the clock report of the final database of run R15, made
+by the ``make signoff`` of run S18 (own script ``flow/clock_report.tcl``,
 one OpenROAD run per corner on the flow's extraction). Each figure is the
 late arrival of the rising edge at a register clock pin, with the SDC's 5%
 late derate on the clock path, so the underated delay is the figure divided
 by 1.05. The mean arrival at the port registers of each clock and their
 greatest offset from that mean are given in the following table.
 
-.. table:: Port register arrival, run R10
+.. table:: Port register arrival, run R15
 
    ============  ==============  ============  ========  ===============
    Clock         Port registers  Corner        Mean      Greatest offset
    ============  ==============  ============  ========  ===============
-   ``core_clk``  1115            ss_100C_1v60  4.318 ns  0.415 ns
-   ``core_clk``  1115            tt_025C_1v80  2.416 ns  0.216 ns
-   ``core_clk``  1115            ff_n40C_1v95  1.587 ns  0.134 ns
-   ``reg_clk``   174             ss_100C_1v60  3.954 ns  0.233 ns
-   ``reg_clk``   174             tt_025C_1v80  2.166 ns  0.129 ns
-   ``reg_clk``   174             ff_n40C_1v95  1.440 ns  0.086 ns
+   ``core_clk``  1115            ss_100C_1v60  4.110 ns  0.447 ns
+   ``core_clk``  1115            tt_025C_1v80  2.308 ns  0.242 ns
+   ``core_clk``  1115            ff_n40C_1v95  1.520 ns  0.151 ns
+   ``reg_clk``   174             ss_100C_1v60  3.970 ns  0.231 ns
+   ``reg_clk``   174             tt_025C_1v80  2.176 ns  0.128 ns
+   ``reg_clk``   174             ff_n40C_1v95  1.446 ns  0.085 ns
    ============  ==============  ============  ========  ===============
 
 The arrivals over all registers, grouped into branches by the clock port at
@@ -217,33 +224,48 @@ the root and by whether a clock gate lies on the way, are given in the
 following table. The SRAM clock pins are the two clock pins of each of the
 six macros.
 
-.. table:: Insertion delay by branch, run R10
+.. table:: Insertion delay by branch, run R15
 
    ==============================  ====  ============  ========  ========  ========  ========
    Branch                          Pins  Corner        Least     Mean      Greatest  Spread
    ==============================  ====  ============  ========  ========  ========  ========
-   ``core_clk`` ungated registers  3382  ss_100C_1v60  3.810 ns  4.275 ns  4.638 ns  0.828 ns
-   ``core_clk`` ungated registers  3382  tt_025C_1v80  2.142 ns  2.394 ns  2.595 ns  0.453 ns
-   ``core_clk`` ungated registers  3382  ff_n40C_1v95  1.415 ns  1.575 ns  1.701 ns  0.286 ns
-   ``core_clk`` gated registers    4200  ss_100C_1v60  3.832 ns  4.266 ns  4.808 ns  0.976 ns
-   ``core_clk`` gated registers    4200  tt_025C_1v80  2.099 ns  2.339 ns  2.647 ns  0.548 ns
-   ``core_clk`` gated registers    4200  ff_n40C_1v95  1.372 ns  1.524 ns  1.726 ns  0.354 ns
-   ``reg_clk`` registers           176   ss_100C_1v60  3.846 ns  3.953 ns  4.187 ns  0.342 ns
-   ``reg_clk`` registers           176   tt_025C_1v80  2.106 ns  2.166 ns  2.295 ns  0.190 ns
-   ``reg_clk`` registers           176   ff_n40C_1v95  1.399 ns  1.440 ns  1.527 ns  0.128 ns
-   SRAM clock pins                 12    ss_100C_1v60  3.364 ns  4.177 ns  4.571 ns  1.207 ns
-   SRAM clock pins                 12    tt_025C_1v80  1.887 ns  2.339 ns  2.548 ns  0.661 ns
-   SRAM clock pins                 12    ff_n40C_1v95  1.241 ns  1.535 ns  1.666 ns  0.425 ns
+   ``core_clk`` ungated registers  3382  ss_100C_1v60  3.631 ns  4.072 ns  4.439 ns  0.809 ns
+   ``core_clk`` ungated registers  3382  tt_025C_1v80  2.050 ns  2.289 ns  2.485 ns  0.435 ns
+   ``core_clk`` ungated registers  3382  ff_n40C_1v95  1.358 ns  1.510 ns  1.638 ns  0.280 ns
+   ``core_clk`` gated registers    4200  ss_100C_1v60  3.542 ns  4.014 ns  4.586 ns  1.045 ns
+   ``core_clk`` gated registers    4200  tt_025C_1v80  1.943 ns  2.203 ns  2.527 ns  0.584 ns
+   ``core_clk`` gated registers    4200  ff_n40C_1v95  1.279 ns  1.443 ns  1.655 ns  0.376 ns
+   ``reg_clk`` registers           176   ss_100C_1v60  3.867 ns  3.970 ns  4.201 ns  0.334 ns
+   ``reg_clk`` registers           176   tt_025C_1v80  2.118 ns  2.175 ns  2.304 ns  0.186 ns
+   ``reg_clk`` registers           176   ff_n40C_1v95  1.407 ns  1.445 ns  1.530 ns  0.124 ns
+   SRAM clock pins                 12    ss_100C_1v60  3.186 ns  3.980 ns  4.378 ns  1.192 ns
+   SRAM clock pins                 12    tt_025C_1v80  1.796 ns  2.237 ns  2.443 ns  0.646 ns
+   SRAM clock pins                 12    ff_n40C_1v95  1.184 ns  1.471 ns  1.600 ns  0.416 ns
    ==============================  ====  ============  ========  ========  ========  ========
 
 The mean arrivals at the port registers of the two functional trees differ
-by 0.364 ns at ss_100C_1v60, 0.250 ns at tt_025C_1v80 and 0.147 ns at
-ff_n40C_1v95. The release run S14 measures port skew on its own set of port
-registers (1,131 on ``core_clk`` and 173 on ``reg_clk``) without derate, and
-passes it at every corner. Its greatest offset at ss_100C_1v60 is 0.433 ns
-on ``core_clk`` against the 0.5 ns limit, and in scan shift the 1,380 port
-registers of ``scan_clk`` arrive at a mean of 4.063 ns with a greatest
-offset of 0.440 ns.
+by 0.140 ns at ss_100C_1v60, 0.132 ns at tt_025C_1v80 and 0.074 ns at
+ff_n40C_1v95, against 0.364, 0.250 and 0.147 ns in release 1.0. The release
+run S19 measures port skew on its own set of port registers without derate,
+and passes it in both modes at every corner. Its figures are given in the
+following table, with the greatest offset of a port register from the mean
+and the limit of the block's sign-off.
+
+.. table:: Port skew, run S19
+
+   ============  ==========  ==============  ============  ========  ===============  =========
+   Clock         Mode        Port registers  Corner        Mean      Greatest offset  Limit
+   ============  ==========  ==============  ============  ========  ===============  =========
+   ``core_clk``  func        1131            ss_100C_1v60  3.851 ns  0.465 ns         0.5 ns
+   ``core_clk``  func        1131            tt_025C_1v80  2.138 ns  0.238 ns         0.5 ns
+   ``core_clk``  func        1131            ff_n40C_1v95  1.405 ns  0.162 ns         0.5 ns
+   ``reg_clk``   func        173             ss_100C_1v60  3.781 ns  0.221 ns         0.7596 ns
+   ``reg_clk``   func        173             tt_025C_1v80  2.073 ns  0.121 ns         0.7596 ns
+   ``reg_clk``   func        173             ff_n40C_1v95  1.377 ns  0.081 ns         0.7596 ns
+   ``scan_clk``  scan_shift  1380            ss_100C_1v60  3.849 ns  0.467 ns         1.2 ns
+   ``scan_clk``  scan_shift  1380            tt_025C_1v80  2.136 ns  0.239 ns         1.2 ns
+   ``scan_clk``  scan_shift  1380            ff_n40C_1v95  1.405 ns  0.161 ns         1.2 ns
+   ============  ==========  ==============  ============  ========  ===============  =========
 
 The chip must time the block with propagated clocks. The Liberty views carry
 the block's insertion delay in their arcs, counted from the clock pin, so the
@@ -306,30 +328,30 @@ so the chip's grid must reach the notch edge past the tag array. Each net
 has 110 ends, and sign-off feeds those points, and no others, with ideal
 supplies.
 
-The power of run S14 is 124.6 mW on the testbench's workload at
+The power of run S19 is 123.5 mW on the testbench's workload at
 tt_025C_1v80, an estimate because 30 mW of it is the assumed 5 mW per macro.
-At 1.8 V each net carries 124.6 / 1.8 = 69.2 mA, 0.63 mA an end if shared
+At 1.8 V each net carries 123.5 / 1.8 = 68.6 mA, 0.62 mA an end if shared
 evenly over the 110 ends. ``make feed-current`` takes the current of each
-end from the static IR solution of S14, and its sums per group are given in
-the following table. The ends of each net carry 69.20 mA together, which is
-the 124.56 mW of S14 at 1.8 V. The IR report prints the power rounded to
-1.25e-01 W, which would give 69.44 mA.
+end from the static IR solution of S19, and its sums per group are given in
+the following table. The ends of each net carry 68.61 mA together, which is
+the 123.49 mW of S19 at 1.8 V. The IR report prints the power rounded to
+1.23e-01 W, which would give 68.33 mA.
 
-.. table:: Feed current per net, run S14
+.. table:: Feed current per net, run S19
 
    ==================================  ==========  =============  =============
    Ends                                Ends        All ends       Largest end
                                        (VDD, VSS)  (VDD, VSS)     (VDD, VSS)
    ==================================  ==========  =============  =============
-   west ends of full-width straps      27, 28      20.5, 20.9 mA  0.82, 0.82 mA
-   east ends of full-width straps      27, 28      14.6, 14.6 mA  0.92, 0.98 mA
-   west ends of northwest-arm straps   28, 27      14.4, 14.1 mA  0.66, 0.67 mA
-   notch ends of northwest-arm straps  28, 27      19.7, 19.5 mA  2.27, 2.60 mA
-   all ends                            110, 110    69.2, 69.2 mA  2.27, 2.60 mA
+   west ends of full-width straps      27, 28      20.3, 20.7 mA  0.81, 0.81 mA
+   east ends of full-width straps      27, 28      14.5, 14.6 mA  0.91, 0.97 mA
+   west ends of northwest-arm straps   28, 27      14.3, 14.1 mA  0.66, 0.66 mA
+   notch ends of northwest-arm straps  28, 27      19.5, 19.3 mA  2.24, 2.56 mA
+   all ends                            110, 110    68.6, 68.6 mA  2.24, 2.56 mA
    ==================================  ==========  =============  =============
 
 The largest feeds are the notch ends of the two straps nearest the notch
-corner, 2.60 mA on ``VSS`` at y = 786.08 um and 2.27 mA on ``VDD`` at
+corner, 2.56 mA on ``VSS`` at y = 786.08 um and 2.24 mA on ``VDD`` at
 y = 772.48 um. The kit's technology LEF allows 10.17 mA per um of met5,
 16.3 mA for a 1.6 um strap, and 2.49 mA per via4 cut. The straps carry the
 largest end current well within their limit. Where the chip brings a feed
@@ -337,8 +359,8 @@ down through via4 near the strap end, it must use enough cuts for that end's
 current, and one cut is not enough at the ``VSS`` notch end at
 y = 786.08 um.
 
-The block's static drop in S14 was 0.42% (7.64 mV) on ``VDD`` and 0.41%
-(7.30 mV) on ``VSS``, measured from the strap ends with 5 mW per macro added
+The block's static drop in S19 was 0.42% (7.61 mV) on ``VDD`` and 0.40%
+(7.27 mV) on ``VSS``, measured from the strap ends with 5 mW per macro added
 to the simulated power. The chip's own drop up to the strap ends adds to
 it, and the two together must stay within 3% per rail.
 
@@ -348,10 +370,10 @@ it, and the two together must stay within 3% per rail.
 The block has full scan in eight chains, stitched after global placement.
 In scan shift ``test_mode`` and ``scan_enable`` are 1, the shift clock runs
 at 25 MHz (40 ns) on both ``clk`` and ``reg_clk``, and both reset pins are
-held high. The chains of the final database (run R10) are given in the
+held high. The chains of the final database (run R15) are given in the
 following table. The order of the flops in each chain is in the netlist.
 
-.. table:: Scan chains, run R10
+.. table:: Scan chains, run R15
 
    =====  =============  ==============  =====  ===============================
    Chain  Input          Output          Flops  Clock domain
@@ -369,8 +391,8 @@ following table. The order of the flops in each chain is in the netlist.
 A full load of the chains takes 970 shift cycles, 38.8 us at 25 MHz. The
 approved list has no lockup latch, so chain 7 crosses from the core tree to
 the register tree once, and hold repair covers that step. The scan ports are
-timed at 16 ns each way against the shift clock. In run S14 scan shift had
-+16.07 ns of setup slack at ss_100C_1v60 and +0.022 ns of hold slack at
+timed at 16 ns each way against the shift clock. In run S19 scan shift had
++15.93 ns of setup slack at ss_100C_1v60 and +0.044 ns of hold slack at
 ff_n40C_1v95, both estimates because they cover paths through the SRAMs.
 Functional mode holds ``test_mode`` and ``scan_enable`` at 0. Scan capture
 is not signed off for this block, so the chip's test program must time its
@@ -426,11 +448,18 @@ chip's copy of the kit. The Liberty views model the functional mode only.
 The SRAM has a typical timing view only, so every macro-based figure in the
 timing views is an estimate, and the sign-off report marks it as such.
 
-The views of release 1.0 are those of run V6, written by ``make views`` from
-the final database of run R10. ``make check-views`` found no difference in
+The views of release 1.1 are those of run V7, written by ``make views`` from
+the final database of run R15. ``make check-views`` found no difference in
 the 832 pins of the LEF, and the largest arc difference of the Liberty views
-from flat timing was 4.01 ps at ss_100C_1v60, 3.62 ps at tt_025C_1v80 and
+from flat timing was 4.00 ps at ss_100C_1v60, 3.62 ps at tt_025C_1v80 and
 2.91 ps at ff_n40C_1v95, against a limit of 10 ps.
+
+The LEF view is the same file as that of release 1.0 (run V6), so the pins
+and obstructions are unchanged. Every other view differs from V6, because
+the clock tree stage and the ECO of release 1.1 changed the layout. The SDC
+views differ only in the register clock pin to which the port budgets of
+``core_clk`` and ``scan_clk`` refer, because the mean arrival at their port
+registers moved.
 
 10. Obligations
 ===============

@@ -685,8 +685,8 @@ Repeaters on every wire over 500 um at placement (``repair_design
 -max_wire_length``) were tried in run R13 and are not in the flow. They
 added 580 buffers, and the global routes of that placement took several
 clock nets on detours (guides of 3.6 to 4.1 mm on nets that span 0.4 mm),
-which left setup at -1.5 ns or worse after repair at global route (runs
-R13 and G6).
+which left setup at -1.3 ns or worse after repair at global route (runs
+R13, G6 and G7, the last with the global route stage of run R10).
 
 Global-route estimates were compared with the flow's extraction of the
 routed database for the 8,892 pins of run R10 that read over 0.5 ns of slew

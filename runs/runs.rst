@@ -62,6 +62,19 @@ E4     2b1ef07   24    ECO trial, final    +0.213    0          +0.034    0     
 S15    2b1ef07   24    whole sign-off      +0.216    0          +0.029    0         0       66,784   621,477     r10_release.rst
 R12    2b1ef07   24    ECO round, final    +0.213    0          +0.034    0         0       66,784   608,910     r10_release.rst
 S16    2b1ef07   24    whole sign-off      +0.216    0          +0.029    0         0       66,784   621,477     r10_release.rst
+E5     2b1ef07   24    ECO trial, final    +0.145    0          +0.050    0         0       66,804   602,935     r15_release.rst
+E6     2b1ef07   24    ECO trial, final    +0.168    0          +0.048    0         0       66,804   602,948     r15_release.rst
+E7     2b1ef07   24    ECO trial, final    +0.168    0          +0.048    0         0       66,804   602,948     r15_release.rst
+R13    2b1ef07   24    global route trial  -1.327    -9.715     -0.180    0         n/a     n/a      n/a         r15_release.rst
+G6     2b1ef07   24    global route trial  -3.207    -7.311     -0.180    0         n/a     n/a      n/a         r15_release.rst
+G7     2b1ef07   24    global route trial  -1.526    -12.475    -0.251    0         n/a     n/a      n/a         r15_release.rst
+G8     2b1ef07   24    global route trial  not run   not run    not run   n/a       n/a     n/a      n/a         r15_release.rst
+E8     2b1ef07   24    ECO trial, final    -0.016    -0.016     +0.066    0         0       66,560   602,121     r15_release.rst
+R14    2b1ef07   24    ECO round, final    +0.082    0          +0.046    0         0       66,660   602,219     r15_release.rst
+S17    2b1ef07   24    whole sign-off      +0.077    0          +0.044    0         0       66,660   612,251     r15_release.rst
+R15    2b1ef07   24    ECO round, final    +0.082    0          +0.046    0         0       66,660   602,219     r15_release.rst
+S18    2b1ef07   24    whole sign-off      +0.077    0          +0.044    0         0       66,660   612,251     r15_release.rst
+S19    2b1ef07   24    release sign-off    +0.077    0          +0.044    0         0       66,660   612,251     r15_release.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  ======  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
@@ -128,3 +141,24 @@ report, S15's the sign-off command's.
 R12 is a fresh clone of commit 27f0d4a (the move on top of the mended
 check) built by one ``make signoff SIGNOFF_FLAGS=--record``, whose ECO and
 final stage equal E4's. S16 is its sign-off run.
+
+E5, E6 and E7 are trials of the incremental ECO on a copy of R10's routed
+database, each with its final stage. R13 took
+R10's globally placed database through placement repair with repeaters on
+wires over 500 um, the clock tree stage with the feed buffer move and the
+port balance, and a global route stage with a 20% slew margin, the same
+repeaters and a 0.1 ns setup margin. G6 is R13's global route again without
+its rebuffer-chain removal, G7 the same clock tree database through R10's
+global route stage with a 0.1 ns setup margin, and G8 the same with every
+repair between the incremental router's start and end, which stopped with
+GRT-0228. E8 is the incremental ECO with the old port balance on a copy of
+R12's routed database. R14 is the flow of commit 8d55e45 from R12's placed
+database (equal to R10's) through the final stage, at eight threads. The
+figures of E5 to R14 are the flow's own reports (global route estimates for
+R13 to G7, the final stage's extraction for the others).
+S17 is the sign-off run on R14's final database, in a checkout without
+the locked limits beside it. R15 is the release run of release 1.1, a
+fresh clone of commit 8d55e45 built by one ``make signoff
+SIGNOFF_FLAGS=--record``, whose stages equal R14's. S18 is its sign-off
+run and S19 the release run on its final database. Their figures are the
+sign-off command's.

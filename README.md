@@ -9,78 +9,80 @@ behind an AXI4-Lite slave. It is hardened flat as the block `lsq` on sky130hd,
 restricted to the foundry's approved cells, at 79 MHz, in an L-shaped outline
 whose northeast notch holds the data cache's tag array.
 
-![Final lsq, run R10, cells coloured by unit](runs/lsq_units.png)
+![Final lsq, run R15, cells coloured by unit](runs/lsq_units.png)
 
-The picture shows the final database of run R10 with its standard cells
+The picture shows the final database of run R15 with its standard cells
 coloured by unit, the six SRAM macros and the signal pins, without the
 power grid (`make picture`).
 
-**Release 1.0 is not signed off.** Release 1.0 is the block of run R10, a
-fresh clone of commit 8a5cc25 (RTL 2b1ef07) built into an empty folder by
+**Release 1.1 is signed off.** Release 1.1 is the block of run R15, a
+fresh clone of commit 8d55e45 (RTL 2b1ef07) built into an empty folder by
 one `make signoff SIGNOFF_FLAGS=--record` at eight threads. Its sign-off
-run S13 ends SIGNOFF OPEN, with 29 checks passing and the electrical check
-open on one row of `signoff/pending`: the clock pin
-`clkbuf_regs_0_core_clk/A` and its antenna diode reach 0.753 ns of slew at
-ss_100C_1v60 against 0.75 ns, on the clock root's 1.2 mm net to the trunk
-roots. The release run S14 (`signoff run signoff/lsq.toml --release`) ends
-SIGNOFF FAIL on that item alone, because the release bars admit nothing
-open. Setup is met at every corner in both modes (+0.257 ns at
-ss_100C_1v60) and so is hold (+0.022 ns at ff_n40C_1v95). DRC, LVS,
-antenna, IR drop, port skew, clock slew, SRAM loads, equivalence to the
-RTL, gate-level simulation, mutants, coverage, faults and every goal pass.
-R10 reproduced the earlier run R8 on every judged item. Every check, with
-its figure, is listed in the [sign-off report](doc/signoff.rst). The
-figures below come from R10 and S13 unless a row names another run.
-HEAD differs from commit 8a5cc25 in the ECO's overflow check (commit
-a9d85cd), in the feed current report (`make feed-current`) and in
-documents, and has not been built again as a whole.
+run S18 ends SIGNOFF PASS, with 30 checks passing, four having nothing to
+judge and the project's own checks passing too, and the release run S19 (`signoff run signoff/lsq.toml
+--release`) ends SIGNOFF PASS. The pending list is empty. Setup is met at
+every corner in both modes (+0.077 ns at ss_100C_1v60) and so is hold
+(+0.044 ns at ff_n40C_1v95). Every check, with its figure, is listed in the
+[sign-off report](doc/signoff.rst). The figures below come from R15 and S18
+unless a row names another run.
+
+Release 1.0 (commit 8a5cc25, run R10) is the earlier release. Its sign-off
+ended SIGNOFF OPEN on the slew of the clock root's net (0.753 ns against
+0.75 ns), which its ECO had made long by routing the whole block again.
+Release 1.1 repairs the routed block incrementally (123 and then 12 of
+about 66,800 signal nets rerouted in two rounds, against all 67,190 before) and moves the clock
+root's feed buffer and the port-register balance into the clock tree stage
+([record](runs/r15_release.rst)). It gives up setup margin for that: the
+worst setup slack at ss_100C_1v60 fell from +0.257 ns (S14) to +0.077 ns,
+below the +0.160 ns that the release was to keep (section State).
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 measured result, with the run or commit it comes from. Runs are recorded in
-[runs/](runs/runs.rst). S13 is the sign-off run of R10's `make signoff` and
-S14 the release run, both on R10's final database.
+[runs/](runs/runs.rst). S18 is the sign-off run of R15's `make signoff` and
+S19 the release run, both on R15's final database.
 
 | Target | Specification | Measured | Run or commit | State |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60, 5% OCV | 12.66 ns, slack >= 0 | +0.257 ns | S13 | met, not signed off |
-| Hold at every corner, both modes | slack >= 0 | +0.022 ns at ff_n40C_1v95 (+0.042 ns in S4) | S13 | met, not signed off |
+| Core clock, setup at ss_100C_1v60, 5% OCV | 12.66 ns, slack >= 0 | +0.077 ns | S18 | closed |
+| Setup margin kept by release 1.1 | +0.160 ns at ss_100C_1v60 | +0.077 ns (S14: +0.257 ns) | S18 | open |
+| Hold at every corner, both modes | slack >= 0 | +0.044 ns at ff_n40C_1v95 (S14: +0.022 ns) | S18 | closed |
 | Placement slack target of the flow | >= -0.63 ns | +0.02 ns placed, +0.048 ns after the clock tree | P7, C2 | closed |
-| Loads per cycle (workload) | >= 1.95 | 1.991 | S13 | closed |
-| Stores per cycle | >= 0.98 | 0.995 | S13 | closed |
-| Drains per cycle | >= 0.98 | 0.995 | S13 | closed |
-| Bench runs | all pass | 16 of 16 items, and 24 of 24 gate-level runs | S13 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | pass (30 of 30, 20 of 20 at 17a2bca) | S13 | closed |
-| Coverage | 90% of lines and branches | 100% and 98.9% | S13 | closed |
-| Equivalence, RTL match, crossings, structure | pass | pass | S13 | met, not signed off |
-| Synthesized cells (size check) | at most 70,050 | 51,205 | S13 | closed |
-| Placed cells | about 35,000 (estimate) | 67,050 in the final database at 24 SQ entries | R10 | estimate corrected, see below |
+| Loads per cycle (workload) | >= 1.95 | 1.991 | S18 | closed |
+| Stores per cycle | >= 0.98 | 0.995 | S18 | closed |
+| Drains per cycle | >= 0.98 | 0.995 | S18 | closed |
+| Bench runs | all pass | 16 of 16 items, and 24 of 24 gate-level runs | S18 | closed |
+| Mutants | 26 of 30, 14 of 20 in control | pass (30 of 30, 20 of 20 at 17a2bca) | S18 | closed |
+| Coverage | 90% of lines and branches | 100% and 98.9% | S18 | closed |
+| Equivalence, RTL match, crossings, structure | pass | pass | S18 | closed |
+| Synthesized cells (size check) | at most 70,050 | 51,205 | S18 | closed |
+| Placed cells | about 35,000 (estimate) | 66,660 in the final database at 24 SQ entries | R15 | estimate corrected, see below |
 | Starting utilization | 45% | 44.8% at the floorplan | P7 | closed |
-| Utilization over the L core | | 52.4% of the L core (cells, taps and macros) | R10 own check | |
-| Outline | L, 2:1 less the northeast quarter, die at most 4.70e6 um2 | six-vertex die polygon, 3,060 x 1,530 um, 4.68e6 um2 | S13 | closed |
-| Routing | met1 to met4 for signals, no marker | no marker, no open or short, no antenna | S13 | met, not signed off |
-| DRC | clean | clean (the npc.2 marker of S6 is gone with decap_12 out of the fill) | S13 | met, not signed off |
-| LVS | clean | pass, with the SRAMs as black boxes | S13 | met, not signed off |
-| Static IR drop | within 3% per rail | 0.42%, with 5 mW per macro, fed at the 110 strap ends per net | S13 | met, estimate |
-| Power | | 124.6 mW on the workload (estimate, typical-only macros) | S13 | |
-| Clock slew at typical | at most 150 ps | 111.79 ps worst register clock pin | S13 | met, not signed off |
-| Port register skew | within 500 ps of the mean | 0.433 ns at ss_100C_1v60 on core_clk | S13 | met, not signed off |
-| Slew | 0.75 ns | 2 pins over at ss_100C_1v60, `clkbuf_regs_0_core_clk/A` at 0.753 ns and its antenna diode | S13 | open |
-| Capacitance | Liberty limits | pass, worst SRAM read-data pin 24.27 fF against 27.56 fF | S13 | met, not signed off |
-| Hold buffers | under 8% of cell area | 2.38% (2,895 buffers, 14,489 um2) | R10 own check | met, not signed off |
-| Excluded cells | none in the final netlist | 0 | R10 own check | met, not signed off |
-| Scan | eight chains | 7,802 bits shifted, 0 mismatches | R10 own check | met, not signed off |
-| Unknown control outputs after reset | none | 0 | own check on the RTL (2b1ef07) | met |
-| Hand-off views | LEF, Liberty per corner, SDC per mode | match the database, largest arc difference 4.01 ps | V6 | closed |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (29 checks pass, electrical open), one miss in `signoff/pending` | S13 | open |
-| Release run | SIGNOFF PASS | SIGNOFF FAIL (30 checks pass, electrical fails on the pending item) | S14 | open |
+| Utilization over the L core | | 52.2% of the L core (cells, taps and macros) | R15 own check | |
+| Outline | L, 2:1 less the northeast quarter, die at most 4.70e6 um2 | six-vertex die polygon, 3,060 x 1,530 um, 4.68e6 um2 | S18 | closed |
+| Routing | met1 to met4 for signals, no marker | no marker, no open or short, no antenna | S18 | closed |
+| DRC | clean | clean | S18 | closed |
+| LVS | clean | pass, with the SRAMs as black boxes | S18 | closed |
+| Static IR drop | within 3% per rail | 0.42%, with 5 mW per macro, fed at the 110 strap ends per net | S18 | closed, estimate |
+| Power | | 123.5 mW on the workload (estimate, typical-only macros) | S18 | |
+| Clock slew at typical | at most 150 ps | 104.96 ps worst register clock pin | S18 | closed |
+| Port register skew | within 500 ps of the mean | 0.467 ns at ss_100C_1v60 on core_clk | S18 | closed |
+| Slew | 0.75 ns | no pin over, worst 0.670 ns at an SRAM address pin at ss_100C_1v60 | S18 | closed |
+| Capacitance | Liberty limits | pass, worst SRAM read-data pin 23.53 fF against 27.56 fF | S18 | closed |
+| Hold buffers | under 8% of cell area | 2.27% (2,737 buffers, 13,698 um2) | R15 own check | closed |
+| Excluded cells | none in the final netlist | 0 | R15 own check | closed |
+| Scan | eight chains | 7,802 bits shifted, 0 mismatches | R15 own check | closed |
+| Unknown control outputs after reset | none | 0 | own check on the RTL (2b1ef07) | closed |
+| Hand-off views | LEF, Liberty per corner, SDC per mode | match the database, largest arc difference 4.00 ps | V7 | closed |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 checks pass, 4 have nothing to judge), pending list empty | S18 | closed |
+| Release run | SIGNOFF PASS | SIGNOFF PASS (31 checks pass, 3 have nothing to judge) | S19 | closed |
 
 The required size is about 35,000 cells. The placements at 32 store entries
 held 59,038 to 64,921 cells (runs P1 to P5), so `SQ_ENTRIES` was set to 24,
-the smallest accepted depth. At 24 entries the final database of run R10
-holds 67,050 cells (63,031 in R3, before the leaf buffers of every gated
-tree and the ECO's repair on extraction). In run P5 the excess lay mainly
+the smallest accepted depth. At 24 entries the final database of run R15
+holds 66,660 cells (67,050 in R10, 63,031 in R3, before the leaf buffers of
+every gated tree). In run P5 the excess lay mainly
 in the load queue, the ordering check and the two store searches. The
 planned size is corrected to the measured figure in the specification
 rather than padded or cut.
@@ -98,11 +100,11 @@ need a reason from a report, a review or a failing test.
 
 The die is sized at 45% starting utilization of the frozen netlist at the
 floorplan, which gives 44.8% in run P7. Taps, repair, the clock trees and
-hold buffers bring it to 52.4% in the final database of run R10
-(610,044 um2 of standard cells, 36,032 um2 of taps and 1,144,275 um2 of
+hold buffers bring it to 52.2% in the final database of run R15
+(602,219 um2 of standard cells, 36,032 um2 of taps and 1,144,275 um2 of
 SRAM macros over the 3,415,215 um2 L core), which routes without a marker.
 The outline is now a goal in the specification's limits, which hold
-`die_area_um2`, the bounding box of the L, to at most 4.70e6 um2. S13 passes
+`die_area_um2`, the bounding box of the L, to at most 4.70e6 um2. S18 passes
 that goal with 4,681,800 um2.
 
 ### State
@@ -111,33 +113,43 @@ The specification, the interface, the review record, the two Murphi models,
 the reference model and the testbench are complete, and the testbench meets
 the stated throughput, mutant and coverage figures. The approved-cell views
 and their check, the constraints of both modes, the flow from synthesis to
-GDS by make (scan chains, clock trees, routing, an ECO round and the final
+GDS by make (scan chains, clock trees, routing, an incremental ECO and the final
 stage), the hand-off views (`make views`) and the project's own checks in
 `make signoff` are complete too. CI runs the function checks with coverage,
 the flow through global placement with the floorplan check, and the early
 sign-off.
 
-One miss stands open in `signoff/pending`, with its figure, cause and
-attempts. The clock root's net, which runs 1.2 mm from the root buffer to
-the trunk roots of `clk` and of the register branch, reads 0.753 ns of
-slew at `clkbuf_regs_0_core_clk/A` against 0.75 ns. It read 0.641 ns
-before the ECO, which routes the whole block again. A double-width rule for
-such clock nets (run R9) cost 0.9 ns of setup and was not taken. Moving the
-register tree's feed buffer to the root net's Steiner point in the clock
-tree stage (run R11) brought the routed net to 0.298 ns, but R11's ECO
-stopped on congested global routes (DRT-0352). That congestion had passed
-the ECO's own overflow check, which read a report that the incremental
-router never writes. The check now stops on overflow (commit a9d85cd).
-With the check mended, R11's ECO again at four threads (run E4) routed
-clean, and its sign-off run S15 passed the clock root's pins but failed
-slew on three others that the ECO's whole-block reroute had made long (an
-output port's buffer input at 1.217 ns and two leaf clock buffers at about
-1.0 ns). A clean build of the same change (run R12, sign-off S16) gave
-the same database and the same misses, so neither was taken.
-Hold at ff_n40C_1v95 came out at +0.022 ns, 0.020 ns below S4. The three
-other misses of S8 (npc.2, clock slew at tt_025C_1v80 and the SRAM
-read-data load) are closed. The records of runs R6 to S12 and of runs G5
-to S16 give the data behind each.
+Nothing stands in `signoff/pending`. The slew item of release 1.0 is closed
+by three changes, each at the stage that made the miss. The clock tree
+stage moves the register tree's feed buffer to the clock root net's
+Steiner point (routed root net 0.298 ns against 0.641 ns), and it delays
+the early port-register leaves, which the ECO did until release 1.0. The
+ECO repairs the routed database's extraction in two bounded rounds and
+reroutes only the nets whose pins changed, so it makes no new long nets
+and adds tens of antenna diodes instead of about 950 a round.
+
+These items are open or were not done as asked:
+
+- Setup margin. The release was to keep at least +0.160 ns at
+  ss_100C_1v60. S18 reads +0.077 ns (the flow's own final report +0.082 ns). The routed database reads +0.054 ns
+  before the ECO (R10: +0.144 ns), with the worst paths from the flush
+  inputs to the store address queue's clock gates. The ECO's sizing gained
+  0.03 ns, and its estimates overstated the gain, because a resized cell's
+  nets fall back to estimates without wire. Setup repair at global route
+  with a 0.1 ns margin was tried (runs R13 and G7) and broke the global
+  routes of that placement, so it was not taken.
+- Long output-port nets. The `cmp0_data` nets are split by the ECO, with
+  a buf_8 every 400 um on their route, rather than planned where the net
+  is made. Repeaters on every wire over 500 um at placement (run R13) led
+  to clock nets routed on detours of up to 4 mm and setup of -1.3 ns or
+  worse at global route, and were not taken.
+- Rebuffer chains. The rebuffer-chain removal of the placement repair,
+  tried at global route, removed more buffers than it listed and was not
+  taken. The nine rebuffer cells on R10's worst path came from the old
+  ECO's setup repair, which the round no longer runs.
+
+The records of runs R6 to S12, G5 to S16 and E5 to V7 give the data behind
+each.
 The design is flat, so the sign-off command's flat timing across a
 hierarchy does not apply to it.
 
@@ -159,7 +171,7 @@ The other targets are given in the following table.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | builds and runs the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement and repair |
-| `make final` | clock trees, routing, an ECO round and the final database and GDS |
+| `make final` | clock trees, routing, the incremental ECO (two rounds at most) and the final database and GDS |
 | `make signoff` | everything to GDS, the whole sign-off run, the project's own checks and the clock report, with `SIGNOFF_FLAGS=--record` to record the figures |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make check-views` | the LEF and Liberty views against the final database and flat timing |
