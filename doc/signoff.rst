@@ -42,6 +42,12 @@ slew of the clock root's net at ss_100C_1v60. The input of
 ``clkbuf_regs_0_core_clk`` read 0.7527 ns against 0.75 ns there, after the
 ECO had routed the whole block again.
 
+The commit after the release changes one flow setting: setup repair at
+global route aims at +0.1 ns. That flow, run from R15's clock tree database
+(run R16), gave SIGNOFF PASS in its sign-off run S20 with setup slack
++0.136 ns and hold slack +0.048 ns. It has not been built by a clean make,
+and this report keeps to S19.
+
 2. Verdict
 ==========
 

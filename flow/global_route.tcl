@@ -56,8 +56,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
+# Setup repair aims 0.1 ns above zero, which took sign-off's setup slack
+# from +0.077 to +0.136 ns (runs S19 and S20)
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
@@ -120,7 +122,7 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
 }
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt

@@ -300,6 +300,30 @@ checkout with the lock, ended as follows.
    figures: ... setup_slack_ns=0.077101 hold_slack_ns=0.044493 ... power_mw=123.49 wire_length_um=4.1826e+06
 
 
+3.5 Setup margin at global route (R16, S20)
+-------------------------------------------
+
+R16 is R15's flow with setup repair at global route aimed at +0.1 ns in
+both of its calls, from R14's clock tree database (equal to R15's). Global
+route ended at +0.102 ns of setup and +0.041 ns of hold on its estimates.
+The routed database then read -0.162 ns on the flow's extraction, on the
+scan enable's paths to the load queue's clock gates, which the flow times
+because it leaves ``scan_enable`` free and sign-off's functional mode holds
+constant. ECO round 1 rerouted 124 of 66,808 signal nets with 6 diodes and
+took setup to +0.134 ns, and round 2 rerouted 4 nets. The final stage read
++0.135 ns and +0.049 ns, with 66,670 cells. S20, the sign-off run on R16's
+final database outside a checkout with the lock, ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   figures: ... power_mw=123.55 setup_slack_ns=0.13641 hold_slack_ns=0.047842 ... wire_length_um=4.1873e+06
+
+Port skew read 0.472 ns and clock slew 103.10 ps. The margin gained
+0.059 ns over S19 and is still 0.024 ns short of +0.160 ns. The change is
+in the flow after release 1.1 (commit after c6108e7) and has not been
+built by a clean make.
+
 4. Report excerpts
 ==================
 
@@ -373,9 +397,10 @@ nets).
 * The round's setup repair sees a resized cell's nets without extracted
   parasitics. Its estimates (+0.161 and +0.163 ns in R15) were 0.08 ns
   above the extraction that followed, and the setup margin of +0.160 ns
-  that release 1.1 was to keep is missed (section 1). No third approach
-  (setup repair at global route on this placement, or a round that
-  extracts after every resize) was run.
+  that release 1.1 was to keep is missed (section 1). The third attempt,
+  setup repair at global route aimed at +0.1 ns on this placement (R16,
+  S20), reached +0.136 ns. A round that extracts after every resize was
+  not run.
 * The detours of the clock nets in R13, G6 and G7 were read from the
   global routes' guides. Their cause was not isolated beyond the
   placement's repeaters, and the stale routes of split nets are inferred

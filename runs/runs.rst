@@ -75,6 +75,8 @@ S17    2b1ef07   24    whole sign-off      +0.077    0          +0.044    0     
 R15    2b1ef07   24    ECO round, final    +0.082    0          +0.046    0         0       66,660   602,219     r15_release.rst
 S18    2b1ef07   24    whole sign-off      +0.077    0          +0.044    0         0       66,660   612,251     r15_release.rst
 S19    2b1ef07   24    release sign-off    +0.077    0          +0.044    0         0       66,660   612,251     r15_release.rst
+R16    2b1ef07   24    ECO round, final    +0.135    0          +0.049    0         0       66,670   602,503     r15_release.rst
+S20    2b1ef07   24    whole sign-off      +0.136    0          +0.048    0         0       66,670   612,645     r15_release.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  ======  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
@@ -162,3 +164,6 @@ fresh clone of commit 8d55e45 built by one ``make signoff
 SIGNOFF_FLAGS=--record``, whose stages equal R14's. S18 is its sign-off
 run and S19 the release run on its final database. Their figures are the
 sign-off command's.
+R16 is R15's flow with setup repair at global route aimed at +0.1 ns, from
+R14's clock tree database, and S20 the sign-off run on its final database
+outside a checkout with the lock.

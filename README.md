@@ -36,6 +36,12 @@ root's feed buffer and the port-register balance into the clock tree stage
 worst setup slack at ss_100C_1v60 fell from +0.257 ns (S14) to +0.077 ns,
 below the +0.160 ns that the release was to keep (section State).
 
+HEAD differs from the release commit 8d55e45 in documents and in one flow
+setting: setup repair at global route now aims at +0.1 ns. That flow, run
+from the release's clock tree database (R16), reached +0.136 ns of setup in
+its sign-off run S20, which passed every check. It has not been built by a
+clean make.
+
 ## Targets and results
 
 The following table gives each target of the specification against the
@@ -46,7 +52,7 @@ S19 the release run, both on R15's final database.
 | Target | Specification | Measured | Run or commit | State |
 |---|---|---|---|---|
 | Core clock, setup at ss_100C_1v60, 5% OCV | 12.66 ns, slack >= 0 | +0.077 ns | S18 | closed |
-| Setup margin kept by release 1.1 | +0.160 ns at ss_100C_1v60 | +0.077 ns (S14: +0.257 ns) | S18 | open |
+| Setup margin kept by release 1.1 | +0.160 ns at ss_100C_1v60 | +0.077 ns (S14: +0.257 ns; +0.136 ns in S20 with the flow at HEAD) | S18, S20 | open |
 | Hold at every corner, both modes | slack >= 0 | +0.044 ns at ff_n40C_1v95 (S14: +0.022 ns) | S18 | closed |
 | Placement slack target of the flow | >= -0.63 ns | +0.02 ns placed, +0.048 ns after the clock tree | P7, C2 | closed |
 | Loads per cycle (workload) | >= 1.95 | 1.991 | S18 | closed |
@@ -131,13 +137,16 @@ and adds tens of antenna diodes instead of about 950 a round.
 These items are open or were not done as asked:
 
 - Setup margin. The release was to keep at least +0.160 ns at
-  ss_100C_1v60. S18 reads +0.077 ns (the flow's own final report +0.082 ns). The routed database reads +0.054 ns
-  before the ECO (R10: +0.144 ns), with the worst paths from the flush
-  inputs to the store address queue's clock gates. The ECO's sizing gained
-  0.03 ns, and its estimates overstated the gain, because a resized cell's
-  nets fall back to estimates without wire. Setup repair at global route
-  with a 0.1 ns margin was tried (runs R13 and G7) and broke the global
-  routes of that placement, so it was not taken.
+  ss_100C_1v60. S18 reads +0.077 ns (the flow's own final report
+  +0.082 ns). The routed database reads +0.054 ns before the ECO (R10:
+  +0.144 ns), with the worst paths from the flush inputs to the store
+  address queue's clock gates. Three attempts have missed the target:
+  setup repair at global route with a 0.1 ns margin on the placement with
+  repeaters (runs R13 and G7, whose global routes broke), the ECO's sizing
+  on extraction (R15, +0.03 ns, with estimates that overstated the gain
+  because a resized cell's nets fall back to estimates without wire), and
+  the 0.1 ns margin at global route on the release's own placement (R16,
+  S20: +0.136 ns, 0.024 ns short). The last is in HEAD.
 - Long output-port nets. The `cmp0_data` nets are split by the ECO, with
   a buf_8 every 400 um on their route, rather than planned where the net
   is made. Repeaters on every wire over 500 um at placement (run R13) led
