@@ -110,6 +110,19 @@ proc correlate_rc {corner} {
     -capacitance [expr {$cap * [dict get $scale wire_c]}]
 }
 
+# Detailed route, then antenna repair and routing again until no net breaks
+# the rule, three rounds at most, since rerouted nets can break it anew.
+# Returns the antenna nets left.
+proc route_with_antenna_repair {route_args antenna_report} {
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3} {incr round} {
+    if {![check_antennas -report_file $antenna_report]} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route {*}$route_args
+  }
+  return [check_antennas -report_file $antenna_report]
+}
+
 # Cells added since the grid was built join the supply nets here
 proc save_stage {name} {
   global flow_build

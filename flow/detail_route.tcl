@@ -23,16 +23,7 @@ set route_args [list \
   -drc_report_iter_step 10 \
   -verbose 1]
 
-detailed_route {*}$route_args
-
-# Rerouted nets can break the antenna rule again, so repair and route until
-# none is left, three rounds at most
-for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas -report_file $reports/route_antennas.rpt]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  detailed_route {*}$route_args
-}
-set antenna_violations [check_antennas -report_file $reports/route_antennas.rpt]
+set antenna_violations [route_with_antenna_repair $route_args $reports/route_antennas.rpt]
 
 set markers [drt::detailed_route_num_drvs]
 puts "detail_route: $markers violations, $antenna_violations antenna nets"

@@ -150,35 +150,32 @@ proc db_net_of {name} {
   return [sta::sta_to_db_net $net]
 }
 
+# Pins that a report_check_types listing marks as violated
+proc violator_pins {report} {
+  set pins {}
+  set listing [open $report]
+  while {[gets $listing line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $listing
+  return $pins
+}
+
 # Pins over a slew limit other than the SDC's; the SDC is read again after
 proc pins_over_slew {limit report} {
   global func_sdc
   set_max_transition $limit [current_design]
   report_check_types -max_slew -violators > $report
-  set pins {}
-  set listing [open $report]
-  while {[gets $listing line] >= 0} {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $listing
   source $func_sdc
   unset_case_analysis [get_ports {test_mode scan_enable}]
-  return $pins
+  return [violator_pins $report]
 }
 
 proc pins_over_capacitance {report} {
   report_check_types -max_capacitance -violators > $report
-  set pins {}
-  set listing [open $report]
-  while {[gets $listing line] >= 0} {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $listing
-  return $pins
+  return [violator_pins $report]
 }
 
 set electrical_nets [dict create]

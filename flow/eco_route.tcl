@@ -39,13 +39,7 @@ set route_args [list \
   -output_drc $reports/eco_drc.rpt \
   -verbose 1]
 
-detailed_route {*}$route_args
-for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas -report_file $reports/eco_antennas.rpt]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  detailed_route {*}$route_args
-}
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
+set antenna_nets [route_with_antenna_repair $route_args $reports/eco_antennas.rpt]
 set markers [drt::detailed_route_num_drvs]
 puts "eco_route: $markers violations, $antenna_nets antenna nets, [expr {[diode_count] - $diodes}] diodes added"
 if {$markers > 0} { error "eco_route: $markers routing violations left" }
