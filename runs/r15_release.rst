@@ -358,6 +358,29 @@ The ECO's log of R15 gives the rounds' own lines.
    eco: 12 of 66800 signal nets changed and unrouted
    eco_route: 0 violations, 0 antenna nets, 0 diodes added
 
+R15's global route ended with no overflow on any layer, and neither ECO
+round met congestion (no GRT-0115 or GRT-0116 line in its logs).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            361809        165093           45.63%             0 /  0 /  0
+   met2            411971        189440           45.98%             0 /  0 /  0
+   met3            414415        146812           35.43%             0 /  0 /  0
+   met4            262559         76838           29.27%             0 /  0 /  0
+   Total          1450754        578183           39.85%             0 /  0 /  0
+
+S19's routing, DRC and antenna items read as follows. Its DRC check passed, so the deck left no marker.
+
+.. code-block:: text
+
+   routing opens   0 of 66800 signal nets open
+   routing rules   0 violations
+   routing shorts  0 shorts
+   drc gds/wires   0 shapes of the database are missing from the GDS
+   drc deck        ran 236 KLayout rules
+   antenna nets    0 nets break an antenna rule
+
 S19's electrical check at ss_100C_1v60 reads as follows.
 
 .. code-block:: text

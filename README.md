@@ -36,8 +36,11 @@ root's feed buffer and the port-register balance into the clock tree stage
 worst setup slack at ss_100C_1v60 fell from +0.257 ns (S14) to +0.077 ns,
 below the +0.160 ns that the release was to keep (section State).
 
-HEAD differs from the release commit 8d55e45 in documents and in one flow
-setting: setup repair at global route now aims at +0.1 ns. That flow, run
+HEAD differs from the release commit 8d55e45 in documents, in two
+procedures that the flow now shares instead of writing twice (the ECO's
+report parser and the detailed route with its antenna rounds, same
+commands), and in one flow setting: setup repair at global route now aims
+at +0.1 ns. That flow, run
 from the release's clock tree database (R16), reached +0.136 ns of setup in
 its sign-off run S20, which passed every check. It has not been built by a
 clean make.
