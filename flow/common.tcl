@@ -157,6 +157,12 @@ proc report_corners {stage} {
 # Registers, clock roots and SRAM read-data loads
 # ------------------------------------------------------------------------------
 
+# Center of a pin or port shape, in database units
+proc pin_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc data_register {inst} {
   return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
 }

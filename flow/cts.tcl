@@ -20,11 +20,6 @@ proc clock_gate {inst} {
   return [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
 }
 
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------

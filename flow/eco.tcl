@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 set eco_from  $::env(ECO_FROM)
 set eco_to    $::env(ECO_TO)
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_patch [expr {[info exists ::env(ECO_PATCH)] ? $::env(ECO_PATCH) : ""}]
 load_stage $flow_build/$eco_from.odb flow {slow fast}
 
 set block   [ord::get_db_block]
@@ -54,6 +55,18 @@ proc misses {stage} {
   return [expr {($setup < $setup_target) + ($hold < $hold_target) + $slew + $capacitance + $antennas}]
 }
 
+# The second round sizes for setup only when the first round's sizing gained
+# on the new extraction
+set sizing 1
+if {$eco_round == 2 && [info exists ::env(ECO_FIRST_SETUP)]} {
+  set gain [expr {[worst_slack $slow_corner max] - $::env(ECO_FIRST_SETUP)}]
+  if {$gain < 0.001} {
+    set sizing 0
+    puts [format "eco: the first round's sizing gained %.3f ns, so this round leaves setup" $gain]
+  }
+}
+set first_setup [worst_slack $slow_corner max]
+
 report_check_types -max_slew -max_capacitance -violators > $reports/${eco_from}_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
   > $reports/${eco_from}_paths.rpt
@@ -71,7 +84,9 @@ foreach entry [sram_worst_loads $sram_loads] {
     [$inst getName] $pin [expr {$load * 1e3}] [expr {100 * $load / $sram_load_limit}]]
 }
 
-if {[misses eco_before] == 0} {
+set missed [misses eco_before]
+if {!$sizing && [worst_slack $slow_corner max] < $setup_target} { incr missed -1 }
+if {$missed == 0 && $eco_patch eq ""} {
   puts "eco: nothing to repair"
   file copy -force $flow_build/$eco_from.odb $flow_build/$eco_to.odb
   exit
@@ -94,17 +109,12 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-proc pin_location {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc signal_net {net} {
   return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
 }
 
 # New cells carry the round in their names
-set eco_tag eco$eco_round
+set eco_tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]$eco_round
 
 remove_fillers
 
@@ -124,6 +134,15 @@ foreach net [$block getNets] {
 }
 
 # ------------------------------------------------------------------------------
+# Change of function
+# ------------------------------------------------------------------------------
+
+if {$eco_patch ne ""} {
+  source $eco_patch
+  report_corners eco_patched
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
@@ -131,7 +150,7 @@ foreach net [$block getNets] {
 # repair only sizes cells and swaps pins, so that it makes no net without
 # them, and hold repair puts its buffers beside the loads.
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
-if {[worst_slack $slow_corner max] < $setup_target} {
+if {$sizing && [worst_slack $slow_corner max] < $setup_target} {
   repair_timing -setup -setup_margin [expr {$setup_target + 0.02}] -sequence "sizeup,swap" -repair_tns 100
 }
 if {[worst_slack $fast_corner min] < $hold_target} {
@@ -261,17 +280,17 @@ proc net_ends {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-      set source [pin_location $iterm]
+      set source [pin_center $iterm]
     } elseif {[$iterm isInputSignal]} {
-      lappend points [pin_location $iterm]
+      lappend points [pin_center $iterm]
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
-      set source [pin_location $bterm]
+      set source [pin_center $bterm]
     } else {
-      lappend points [pin_location $bterm]
+      lappend points [pin_center $bterm]
       lappend pins [get_ports [$bterm getName]]
     }
   }
@@ -368,6 +387,10 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
+# Nets that the change removed count as changed too
+dict for {name signature} $before_nets {
+  if {[$block findNet $name] eq "NULL"} { lappend changed $name }
+}
 set changed_list [open $reports/eco${eco_round}_changed_nets.txt w]
 puts $changed_list [join [lsort $changed] \n]
 close $changed_list
@@ -439,7 +462,8 @@ file delete $flow_build/${eco_to}_placed.odb
 # once when nothing is.
 if {$eco_round < 2} {
   set next ${eco_to}_round2
-  exec env ECO_FROM=$eco_to ECO_TO=$next ECO_ROUND=2 [info nameofexecutable] -exit -no_init \
+  exec env -u ECO_PATCH ECO_FROM=$eco_to ECO_TO=$next ECO_ROUND=2 ECO_FIRST_SETUP=$first_setup \
+    [info nameofexecutable] -exit -no_init \
     -threads [thread_count] $lsq_root/flow/eco.tcl |& tee $flow_build/logs/$next.log >@ stdout
   file rename -force $flow_build/$next.odb $flow_build/$eco_to.odb
 }
