@@ -20,6 +20,12 @@ ORFS_RESULTS   := $(ORFS_WORK)/results/sky130hd/lsq/base
 RTL_FILELIST   ?= rtl/files.f
 RTL_SOURCES    := $(filter-out +% -%,$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(RTL_FILELIST) 2>/dev/null))
 
+# ECO 1: patched copy, its synthesis and its flow folder
+ECO1         := build/eco1
+ECO1_FLOW    := $(ECO1)/flow
+ECO1_RESULTS := $(ECO1)/orfs/results/sky130hd/lsq/base
+ECO1_SOURCES := $(filter-out %.pyc,$(wildcard rtl/* model/* tb/*)) design.json
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
        RTL_FILELIST=$(abspath $(RTL_FILELIST)) NUM_CORES=$(THREADS)
@@ -150,7 +156,7 @@ views: $(FLOW_BUILD)/6_final.odb flow/views.tcl
 	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/lsq.v
 	ls -l $(VIEWS)
 
-.PHONY: check-views check-views-catches picture
+.PHONY: check-views check-views-catches picture eco1 eco1-copy eco1-synth
 
 # Views against the final database
 check-views:
@@ -183,12 +189,22 @@ npc-pairs: $(APPROVED) scripts/npc_pairs.py
 # Insertion delay, skew and SRAM read-data loads, one corner per OpenROAD run
 REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-clock-report: $(FLOW_BUILD)/6_final.odb flow/clock_report.tcl
-	mkdir -p $(FLOW_BUILD)/logs
+define clock_report
+	mkdir -p $(1)/logs
 	for corner in $(REPORT_CORNERS); do \
-	  REPORT_CORNER=$$corner ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/clock_report.tcl \
-	    2>&1 | tee $(FLOW_BUILD)/logs/clock_$$corner.log || exit 1; \
+	  REPORT_CORNER=$$corner ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) FLOW_BUILD=$(abspath $(1)) \
+	    THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clock_report.tcl \
+	    2>&1 | tee $(1)/logs/clock_$$corner.log || exit 1; \
 	done
+endef
+
+.PHONY: clock-report-eco1
+
+clock-report: $(FLOW_BUILD)/6_final.odb flow/clock_report.tcl
+	$(call clock_report,$(FLOW_BUILD))
+
+clock-report-eco1: $(ECO1_FLOW)/6_final.odb flow/clock_report.tcl
+	$(call clock_report,$(ECO1_FLOW))
 
 # Supply current at each met5 feed point of a sign-off run
 feed-current: scripts/feed_current.py
@@ -197,6 +213,45 @@ feed-current: scripts/feed_current.py
 report: $(FLOW_BUILD)/3_3_detail_place.odb flow/report.tcl $(APPROVED)
 	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) $(STAGE) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/report.log
 	$(PYTHON) scripts/check_cells.py $(FLOW_BUILD)/3_3_detail_place.v
+
+# ------------------------------------------------------------------------------
+# ECO 1: the error log keeps the first error
+# ------------------------------------------------------------------------------
+
+
+eco1-copy:  $(ECO1)/design.json
+eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
+eco1:       $(ECO1_FLOW)/6_final.odb
+
+# The patched copy of rtl/, model/ and tb/, with its own design.json
+$(ECO1)/design.json: eco/lsq_eco1.patch scripts/eco_copy.py $(ECO1_SOURCES)
+	$(PYTHON) scripts/eco_copy.py --patch eco/lsq_eco1.patch --out $(ECO1)
+
+# Reference for equivalence: the patched RTL through the same synthesis
+$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1)/design.json flow/config.mk constraints/lsq_func.sdc \
+    $(PLATFORM_BUILD)/sky130hd/config.mk
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO1)/orfs) \
+	  RTL_FILELIST=$(abspath $(ECO1)/files.f) NUM_CORES=$(THREADS) synth
+
+# One incremental round on the base's final database, with the netlist
+# change sourced after its snapshot
+$(ECO1_FLOW)/5_3_eco.odb: eco/lsq_eco1.tcl flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
+    scripts/spef_compare.py $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(ECO1_FLOW)/logs
+	cp $(FLOW_BUILD)/6_final.odb $(ECO1_FLOW)/6_0_base.odb
+	cp $(FLOW_BUILD)/scan_chains.tsv $(ECO1_FLOW)/scan_chains.tsv
+	ECO_FROM=6_0_base ECO_TO=5_3_eco ECO_PATCH=$(abspath eco/lsq_eco1.tcl) ECO_TAG=eco1_fix \
+	  PYTHON=$(PYTHON) ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) FLOW_BUILD=$(abspath $(ECO1_FLOW)) \
+	  THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl \
+	  2>&1 | tee $(ECO1_FLOW)/logs/5_3_eco.log
+	test -f $@
+
+$(ECO1_FLOW)/6_final.odb $(ECO1_FLOW)/6_final.gds $(ECO1_FLOW)/6_final.v &: flow/final.tcl flow/stream.py \
+    flow/extract.tcl flow/picture.py $(ECO1_FLOW)/5_3_eco.odb
+	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) FLOW_BUILD=$(abspath $(ECO1_FLOW)) THREADS=$(THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/final.tcl 2>&1 | tee $(ECO1_FLOW)/logs/6_final.log
+	test -f $(ECO1_FLOW)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -225,7 +280,7 @@ ci-flow: check-cells-catches synth check-cells global-place check-place check-fl
 # Verification (bench, model)
 # ------------------------------------------------------------------------------
 
-.PHONY: bench model function ci
+.PHONY: bench model function function-eco1 ci
 
 # Testbench runs
 bench:
@@ -239,8 +294,12 @@ model:
 function:
 	signoff run signoff/lsq.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# The same checks on the ECO's patched copy
+function-eco1: $(ECO1)/design.json
+	signoff run signoff/lsq_eco1.toml --only design,bench,coverage,mutants --out build/signoff/function_eco1
+
 # CI test command
-ci: function ci-flow ci-early
+ci: function function-eco1 ci-flow ci-early
 
 # ------------------------------------------------------------------------------
 # Sign-off (signoff)
@@ -252,19 +311,40 @@ ci: function ci-flow ci-early
 OWN_CHECKS ?= check-scan check-xprop check-hold-share check-utilization check-cells-final
 
 SIGNOFF_OUT ?= build/signoff/lsq
+SIGNOFF_ECO1_OUT ?= build/signoff/lsq_eco1
 FEED_SIGNOFF ?= $(SIGNOFF_OUT)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# The command's verdict and every own check decide the exit status together
-signoff: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds power-sources
+# Own checks on the ECO's block and its patched RTL
+ECO1_CHECKS = FINAL_ODB=$(ECO1_FLOW)/6_final.odb FINAL_NETLIST=$(ECO1_FLOW)/6_final.v \
+              SCAN_CHAINS=$(ECO1_FLOW)/scan_chains.tsv XPROP_FILELIST=$(ECO1)/files.f \
+              OWN_BUILD=build/ownchecks_eco1
+
+# The command's verdict and every own check decide the exit status
+# together, for the base and for the ECO. The two halves can run side by
+# side (make -j2 signoff).
+signoff: signoff-base signoff-eco1
+
+.PHONY: signoff-base signoff-eco1
+
+signoff-base: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds power-sources
 	status=0; \
 	signoff run signoff/lsq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
+
+signoff-eco1: $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_FLOW)/6_final.odb $(ECO1_FLOW)/6_final.gds power-sources
+	status=0; \
+	signoff run signoff/lsq_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO1_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO1_CHECKS) $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory clock-report-eco1 || status=1; \
 	exit $$status
 
 # Rewrites the feed points in signoff/lsq.toml from the power grid stage

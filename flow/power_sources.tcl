@@ -7,7 +7,6 @@ read_db $flow_build/2_4_pdn.odb
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
-set config $lsq_root/signoff/lsq.toml
 
 # Every met5 strap is fed at both of its ends, which lie on the west edge and
 # on the east or notch edge of the outline, never along its length, so that
@@ -35,14 +34,18 @@ foreach name {VDD VSS} {
 # The block between the two marker lines of the configuration is replaced
 set begin "# feed points: begin (make power-sources)"
 set end   "# feed points: end"
-set file [open $config]
-set text [read $file]
-close $file
-set first [string first $begin $text]
-set last  [string first $end $text]
-if {$first < 0 || $last < $first} { error "power_sources: markers missing in $config" }
-set text "[string range $text 0 [expr {$first + [string length $begin]}]][join $lines \n]\n[string range $text $last end]"
-set file [open $config w]
-puts -nonewline $file $text
-close $file
-puts "power_sources: $config"
+
+# The base and the ECO are fed alike
+foreach config [list $lsq_root/signoff/lsq.toml $lsq_root/signoff/lsq_eco1.toml] {
+  set file [open $config]
+  set text [read $file]
+  close $file
+  set first [string first $begin $text]
+  set last  [string first $end $text]
+  if {$first < 0 || $last < $first} { error "power_sources: markers missing in $config" }
+  set text "[string range $text 0 [expr {$first + [string length $begin]}]][join $lines \n]\n[string range $text $last end]"
+  set file [open $config w]
+  puts -nonewline $file $text
+  close $file
+  puts "power_sources: $config"
+}

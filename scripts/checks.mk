@@ -9,6 +9,7 @@ FINAL_NETLIST  ?= build/flow/6_final.v
 SCAN_NETLIST   ?= $(FINAL_NETLIST)
 SCAN_CHAINS    ?= build/flow/scan_chains.tsv
 OWN_BUILD      ?= build/ownchecks
+XPROP_FILELIST ?= rtl/files.f
 
 OWN_CHECKS ?= check-scan check-xprop check-hold-share check-utilization check-cells-final
 
@@ -30,7 +31,7 @@ check-scan:
 # ------------------------------------------------------------------------------
 
 check-xprop:
-	$(PYTHON) scripts/check_xprop.py --filelist rtl/files.f --work $(OWN_BUILD)/xprop
+	$(PYTHON) scripts/check_xprop.py --filelist $(XPROP_FILELIST) --work $(OWN_BUILD)/xprop
 
 # ------------------------------------------------------------------------------
 # Final database

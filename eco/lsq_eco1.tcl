@@ -1,0 +1,439 @@
+# ==============================================================================
+# lsq_eco1.tcl : first-error log patched into the signed-off block
+# ==============================================================================
+
+# Sourced by flow/eco.tcl after its snapshot of cells and nets, with the
+# database loaded and the incremental global route open. New cells are placed
+# on their loads, and the round legalizes them with every other cell locked.
+
+set eco_block [ord::get_db_block]
+set eco_dbu   [$eco_block getDbUnitsPerMicron]
+set eco_cells {}
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+
+proc eco_fail {message} {
+  error "lsq_eco1: $message"
+}
+
+# Names are given as in the RTL, and the database escapes their brackets
+proc eco_escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Port nets keep their brackets
+proc eco_net {name} {
+  global eco_block
+  set net [$eco_block findNet [eco_escaped $name]]
+  if {$net eq "NULL"} { set net [$eco_block findNet $name] }
+  if {$net eq "NULL"} { eco_fail "no net $name" }
+  return $net
+}
+
+# Cells whose names begin with a prefix
+proc eco_insts {prefix} {
+  global eco_block
+  set found {}
+  foreach inst [$eco_block getInsts] {
+    if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} { lappend found $inst }
+  }
+  return $found
+}
+
+proc eco_inst {prefix} {
+  set found [eco_insts $prefix]
+  if {[llength $found] != 1} { eco_fail "$prefix names [llength $found] cells" }
+  return [lindex $found 0]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc eco_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc eco_repeater {inst} {
+  return [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc eco_pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { eco_fail "[$inst getName]/$pin is not connected" }
+  return $net
+}
+
+# A net and every net that buffers repeat it
+proc eco_repeated {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![eco_repeater $inst]} continue
+      set out [eco_pin_net $inst X]
+      if {$out ni $nets} { lappend nets $out }
+    }
+  }
+  return $nets
+}
+
+# Net past the input buffer of a port
+proc eco_port_net {port} {
+  set net [eco_net $port]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1 && [eco_repeater [[lindex $loads 0] getInst]]} {
+    return [eco_pin_net [[lindex $loads 0] getInst] X]
+  }
+  return $net
+}
+
+# Net ahead of the output buffer of a port
+proc eco_register_output {port} {
+  set iterm [eco_driver [eco_net $port]]
+  if {$iterm eq "NULL"} { eco_fail "$port has no driver" }
+  set inst [$iterm getInst]
+  return [expr {[eco_repeater $inst] ? [eco_pin_net $inst A] : [$iterm getNet]}]
+}
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_mean {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [eco_center $inst] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+# New gate on its own output net, placed at a point in database units. The
+# net takes the cell's name less its prefix, since Verilog keeps the two apart.
+proc eco_gate {name cell inputs output location} {
+  global eco_block eco_cells
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+  if {$master eq "NULL"} { eco_fail "no master $cell" }
+  if {[$eco_block findInst $name] ne "NULL"} { eco_fail "cell $name exists already" }
+  set inst [odb::dbInst_create $eco_block $master $name]
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  set net_name [string map {eco1_ ""} $name]
+  if {[$eco_block findNet $net_name] ne "NULL"} { eco_fail "net $net_name exists already" }
+  set net [odb::dbNet_create $eco_block $net_name]
+  [$inst findITerm $output] connect $net
+  lassign $location x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  lappend eco_cells $inst
+  return $net
+}
+
+# A two-input mux between a register's D net and a new value
+proc eco_mux {name register select value} {
+  set d [$register findITerm D]
+  set old [$d getNet]
+  $d disconnect
+  set net [eco_gate $name mux2_1 [list A0 $old A1 $value S $select] X [eco_center $register]]
+  $d connect $net
+  return $net
+}
+
+proc eco_move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# ------------------------------------------------------------------------------
+# Error log signals
+# ------------------------------------------------------------------------------
+
+set records [eco_insts {u_ecc_log/last_error[}]
+if {[llength $records] != 17} { eco_fail "[llength $records] record registers, 17 expected" }
+set valid       [eco_inst {u_ecc_log/last_error[31]}]
+set uncorrected [eco_inst {u_ecc_log/last_error[9]}]
+set valid_q     [eco_pin_net $valid Q]
+set held_ue     [eco_pin_net $uncorrected Q]
+
+set drain_event  [eco_net drain_ecc_event]
+set drain_ue     [eco_net drain_ecc_uncorrectable]
+set load_event   [eco_net load_event]
+set load_event_0 [eco_net {load_ecc_event[0]}]
+set load_event_1 [eco_net {load_ecc_event[1]}]
+set load_ue_0    [eco_net {load_ecc_uncorrectable[0]}]
+set load_ue_1    [eco_net {load_ecc_uncorrectable[1]}]
+set clear_toggle [eco_net clear_toggle]
+set clear_seen   [eco_net u_ecc_log/clear_seen]
+set reg_in_reset [eco_net reg_in_reset]
+set reg_entering [eco_net reg_reset_state]
+set core_rst_n   [eco_net core_rst_n]
+
+# The log's synchronous clear is the one gate of the unit on core_rst_n
+set clear_gates [lmap iterm [$core_rst_n getITerms] {
+  expr {[string match u_ecc_log/* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $clear_gates] != 1} { eco_fail "[llength $clear_gates] gates of u_ecc_log read core_rst_n" }
+set clear_nets [eco_repeated [[[lindex $clear_gates 0] findITerm Y] getNet]]
+set event_nets [concat [eco_repeated $drain_event] [eco_repeated $load_event]]
+
+# Pins of a register's D cone on the clear, back to registers and events
+proc clear_pins {register} {
+  global clear_nets event_nets
+  set pins {}
+  set nets [list [eco_pin_net $register D]]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    set driver [eco_driver [lindex $nets $index]]
+    if {$driver eq "NULL" || [eco_register [$driver getInst]]} continue
+    foreach iterm [[$driver getInst] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      if {$net in $clear_nets} {
+        lappend pins $iterm
+      } elseif {$net ni $event_nets && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $pins
+}
+
+# Registers that a gate's output reaches through logic
+proc registers_after {inst} {
+  set found {}
+  set nets [list [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]]
+  for {set index 0} {$index < [llength $nets] && $index < 256} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[eco_register $load]} {
+        lappend found $load
+        continue
+      }
+      foreach out [$load getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ni $nets} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set record_clear_pins {}
+foreach register $records {
+  set pins [clear_pins $register]
+  if {[llength $pins] != 1} { eco_fail "[$register getName] has [llength $pins] clear inputs, 1 expected" }
+  set gate [[lindex $pins 0] getInst]
+  foreach load [registers_after $gate] {
+    if {$load ni $records} { eco_fail "[$gate getName] on the record's clear also feeds [$load getName]" }
+  }
+  lappend record_clear_pins [lindex $pins 0]
+}
+puts "lsq_eco1: [llength $records] record registers, clear pins\
+  [join [lmap iterm $record_clear_pins { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }] {, }]"
+
+# ------------------------------------------------------------------------------
+# Clear and event terms
+# ------------------------------------------------------------------------------
+
+set at_log [eco_mean $records]
+
+# The clear request is also masked by the register domain's own reset state,
+# which rises in the cycle that its reset returns the toggle to zero
+set toggle_seen [eco_gate u_ecc_log/eco1_toggle_seen xnor2_1 [list A $clear_toggle B $clear_seen] Y $at_log]
+set no_clear    [eco_gate u_ecc_log/eco1_no_clear or3_1 [list A $reg_in_reset B $reg_entering C $toggle_seen] X $at_log]
+set clear_taken [eco_gate u_ecc_log/eco1_clear_taken and2b_1 [list A_N $no_clear B $core_rst_n] X $at_log]
+set running     [eco_gate u_ecc_log/eco1_running and2_1 [list A $no_clear B $core_rst_n] X $at_log]
+set error_found [eco_gate u_ecc_log/eco1_error_found or2_1 [list A $drain_event B $load_event] X $at_log]
+
+# The synchronous clear of every count and record register takes the new
+# request, and the old request's gates are removed
+set clear_gate [lindex $clear_gates 0]
+if {![string match sky130_fd_sc_hd__o21ai_* [[$clear_gate getMaster] getName]]
+    || [[$clear_gate findITerm B1] getNet] ne $core_rst_n} {
+  eco_fail "[$clear_gate getName] is not the o21ai on core_rst_n that the change expects"
+}
+set old_request [lmap pin {A1 A2} { [[$clear_gate findITerm $pin] getNet] getName }]
+foreach pin {A1 A2} {
+  eco_move_pin [$clear_gate findITerm $pin] $no_clear
+}
+set removed {}
+while {[llength $old_request]} {
+  set net [$eco_block findNet [lindex $old_request 0]]
+  set old_request [lrange $old_request 1 end]
+  if {$net eq "NULL"} continue
+  if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+      || [llength [$net getBTerms]]} continue
+  set driver [eco_driver $net]
+  if {$driver eq "NULL" || [eco_register [$driver getInst]]} continue
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend old_request [[$iterm getNet] getName] }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "lsq_eco1: the old clear request's cells [join $removed {, }] removed"
+
+set load_ue_1_seen [eco_gate u_ecc_log/eco1_load_ue_1 and2_1 [list A $load_event_1 B $load_ue_1] X $at_log]
+set load_detected  [eco_gate u_ecc_log/eco1_load_detected mux2_1 \
+  [list A0 $load_ue_1_seen A1 $load_ue_0 S $load_event_0] X $at_log]
+set load_corrected [eco_gate u_ecc_log/eco1_load_corrected and2b_1 [list A_N $load_detected B $load_event] X $at_log]
+set drain_detected [eco_gate u_ecc_log/eco1_drain_detected and2_1 [list A $drain_event B $drain_ue] X $at_log]
+set drain_corrected [eco_gate u_ecc_log/eco1_drain_corrected and2b_1 [list A_N $drain_ue B $drain_event] X $at_log]
+set new_ue         [eco_gate u_ecc_log/eco1_new_ue or2_1 [list A $drain_detected B $load_detected] X $at_log]
+
+# ------------------------------------------------------------------------------
+# Record: first error kept, an uncorrectable one replaces a corrected one
+# ------------------------------------------------------------------------------
+
+# A clear with an error in its cycle logs that error, so the record's clear
+# holds only without one
+set found_or_no_clear [eco_gate u_ecc_log/eco1_found_or_no_clear or2_1 [list A $error_found B $no_clear] X $at_log]
+set record_clear [eco_gate u_ecc_log/eco1_record_clear nand2_1 [list A $core_rst_n B $found_or_no_clear] Y $at_log]
+foreach iterm $record_clear_pins {
+  eco_move_pin $iterm $record_clear
+}
+
+set not_replaced [eco_gate u_ecc_log/eco1_not_replaced or2b_1 [list A $held_ue B_N $new_ue] X $at_log]
+set found_held   [eco_gate u_ecc_log/eco1_found_held and3_1 [list A $running B $error_found C $valid_q] X $at_log]
+set record_keep  [eco_gate u_ecc_log/eco1_record_keep and2_1 [list A $found_held B $not_replaced] X $at_log]
+foreach register $records {
+  set bit [regsub {^.*last_error\\?\[(\d+)\\?\].*$} [$register getName] {\1}]
+  eco_mux u_ecc_log/eco1_keep_$bit $register $record_keep [eco_pin_net $register Q]
+}
+
+# ------------------------------------------------------------------------------
+# Bit 30: an error lost or replaced since the clear
+# ------------------------------------------------------------------------------
+
+set lost_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1]
+set lost_name   [eco_escaped {u_ecc_log/last_error[30]$_SDFF_PN0_}]
+if {[$eco_block findInst $lost_name] ne "NULL"} { eco_fail "$lost_name exists already" }
+set lost [odb::dbInst_create $eco_block $lost_master $lost_name]
+lassign [eco_center $valid] vx vy
+$lost setLocation $vx $vy
+$lost setPlacementStatus PLACED
+lappend eco_cells $lost
+set lost_q [odb::dbNet_create $eco_block [eco_escaped {last_error[30]}]]
+[$lost findITerm Q] connect $lost_q
+[$lost findITerm CLK] connect [eco_pin_net $valid CLK]
+
+set at_lost [eco_center $valid]
+set both_found  [eco_gate u_ecc_log/eco1_both_found and2_1 [list A $drain_event B $load_event] X $at_lost]
+set lost_held   [eco_gate u_ecc_log/eco1_lost_held a21o_1 [list A1 $error_found A2 $valid_q B1 $lost_q] X $at_lost]
+set lost_run    [eco_gate u_ecc_log/eco1_lost_running and2_1 [list A $lost_held B $running] X $at_lost]
+set lost_next   [eco_gate u_ecc_log/eco1_lost_next a21o_1 [list A1 $both_found A2 $core_rst_n B1 $lost_run] X $at_lost]
+[$lost findITerm D] connect $lost_next
+
+# ------------------------------------------------------------------------------
+# Counts: a clear restarts them from its cycle's events
+# ------------------------------------------------------------------------------
+
+foreach {kind first second} [list ce $drain_corrected $load_corrected ue $drain_detected $load_detected] {
+  set bit0 [eco_inst u_ecc_log/${kind}_count\[0\]]
+  set bit1 [eco_inst u_ecc_log/${kind}_count\[1\]]
+  set one  [eco_gate u_ecc_log/eco1_${kind}_fresh_0 xor2_1 [list A $first B $second] X [eco_center $bit0]]
+  set two  [eco_gate u_ecc_log/eco1_${kind}_fresh_1 and2_1 [list A $first B $second] X [eco_center $bit1]]
+  eco_mux u_ecc_log/eco1_${kind}_clear_0 $bit0 $clear_taken $one
+  eco_mux u_ecc_log/eco1_${kind}_clear_1 $bit1 $clear_taken $two
+}
+
+# ------------------------------------------------------------------------------
+# Read path: LAST_ERROR[30] at 0x1C
+# ------------------------------------------------------------------------------
+
+set read_data [eco_inst {u_regs/axil_rdata[30]}]
+set address {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend address [eco_port_net "axil_araddr\[$bit\]"]
+}
+lassign $address a0 a1 a2 a3 a4 a5 a6 a7
+set arvalid [eco_port_net axil_arvalid]
+set arready [eco_register_output axil_arready]
+set core_in_reset [eco_net core_in_reset]
+
+set at_read [eco_center $read_data]
+set high_zero  [eco_gate u_regs/eco1_high_zero nor3_1 [list A $a7 B $a6 C $a5] Y $at_read]
+set low_zero   [eco_gate u_regs/eco1_low_zero nor2_1 [list A $a1 B $a0] Y $at_read]
+set index_ones [eco_gate u_regs/eco1_index_ones and3_1 [list A $a4 B $a3 C $a2] X $at_read]
+set at_record  [eco_gate u_regs/eco1_at_record and3_1 [list A $high_zero B $low_zero C $index_ones] X $at_read]
+set read_fire  [eco_gate u_regs/eco1_read_record and3_1 [list A $at_record B $arvalid C $arready] X $at_read]
+set read_lost  [eco_gate u_regs/eco1_read_lost and3b_1 [list A_N $core_in_reset B $read_fire C $lost_q] X $at_read]
+
+set d [$read_data findITerm D]
+set old [$d getNet]
+$d disconnect
+$d connect [eco_gate u_regs/eco1_read_30 or2_1 [list A $old B $read_lost] X $at_read]
+
+# ------------------------------------------------------------------------------
+# Scan: the new register joins the chain of its nearest record register
+# ------------------------------------------------------------------------------
+
+proc scan_successor {register} {
+  foreach iterm [[eco_pin_net $register Q] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+  }
+  return NULL
+}
+
+set nearest ""
+set best 0
+foreach register $records {
+  if {[scan_successor $register] eq "NULL"} continue
+  lassign [eco_center $register] x y
+  set distance [expr {abs($x - $vx) + abs($y - $vy)}]
+  if {$nearest eq "" || $distance < $best} {
+    set nearest $register
+    set best $distance
+  }
+}
+if {$nearest eq ""} { eco_fail "no record register has a scan successor" }
+set successor [scan_successor $nearest]
+[$lost findITerm SCD] connect [eco_pin_net $nearest Q]
+[$lost findITerm SCE] connect [eco_pin_net [$successor getInst] SCE]
+eco_move_pin $successor $lost_q
+
+# Chain of the register, from its scan input port back through the shift path
+set net [eco_pin_net $nearest SCD]
+set chain ""
+for {set step 0} {$step < 5000 && $chain eq ""} {incr step} {
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^scan_in_(\d+)$} [$bterm getName] -> chain]} break
+  }
+  if {$chain ne ""} break
+  set driver [eco_driver $net]
+  if {$driver eq "NULL"} { eco_fail "shift path ends at net [$net getName]" }
+  set inst [$driver getInst]
+  set net [eco_pin_net $inst [expr {[eco_register $inst] ? "SCD" : "A"}]]
+}
+if {$chain eq ""} { eco_fail "no scan input found behind [$nearest getName]" }
+
+set table $flow_build/scan_chains.tsv
+set listing [open $table]
+set lines [split [string trim [read $listing]] \n]
+close $listing
+set listing [open $table w]
+foreach line $lines {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq $chain} { lset fields 1 [expr {[lindex $fields 1] + 1}] }
+  puts $listing [join $fields \t]
+}
+close $listing
+puts "lsq_eco1: [$lost getName] follows [$nearest getName] on chain $chain"
+
+global_connect
+puts "lsq_eco1: [llength $eco_cells] cells added"
