@@ -14,8 +14,9 @@ finding was shown with a concrete failing case, and the plan was then fixed.
 DR-15 to DR-19 come from a second review of the fixed plan. DR-20 to DR-22
 are counterexamples that the protocol models found in the interface
 specification as first written (protocol models, section
-"Counterexamples"). The fixes are in the interface specification and the
-design specification, cited below by section title.
+"Counterexamples"). DR-23 gives the failing cases of the error log of
+release 1.1, which release 1.2 changes. The fixes are in the interface
+specification and the design specification, cited below by section title.
 
 The findings are given in the following table.
 
@@ -219,3 +220,21 @@ The findings are given in the following table.
        the same or an earlier cycle removed, and does not answer it
        (interface, "Commit and flush").
      - ``model: messages``, ``model cases``, ``bench: flush``
+   * - DR-23
+     - LAST_ERROR kept the last error. A corrected error after an
+       uncorrectable one overwrote the record that a safety log needs. A
+       count clear in the cycle of an error dropped that error from the
+       counts and the record, so an uncorrectable error could pass with no
+       count and no interrupt. Of two errors in one cycle, one was counted
+       but left no trace in the record. A register-domain reset with the
+       clear toggle high returned the toggle to zero one cycle before the
+       core domain saw it, and so cleared the counts and the record.
+     - high
+     - LAST_ERROR keeps the first error after a clear or core-domain reset,
+       an uncorrectable error replaces a corrected record, and bit 30 marks
+       an error dropped or replaced. An error in the cycle of a clear is
+       counted and logged. The clear request is also masked by the register
+       domain's reset state. Release 1.2 delivers these rules as a functional
+       ECO on the signed-off block (interface, "Error counts and log").
+     - ``bench: registers`` (with the ``error_log`` cases), ``sign-off:
+       lsq_eco1, equiv``

@@ -549,3 +549,39 @@ The rules for the data cache are given in the following table.
    2    A drain taken in cycle d is visible in the response to every load
         whose L0 is in cycle d + 2 or later.
    ===  =================================================================
+
+11. Error log for software
+==========================
+
+Release 1.2 changes what LAST_ERROR (0x1C) holds and what a count clear does
+with an error found in its own cycle. The offsets, the fields of release 1.1
+and the interrupt rules are unchanged. The rules are given in section "Error
+counts and log" of the interface specification, and the changes that
+software sees in the following table.
+
+.. table:: Error log by release
+
+   ==============================  ==============================  ====================================
+   Item                            Release 1.1                     Release 1.2
+   ==============================  ==============================  ====================================
+   LAST_ERROR record               the last error found            the first error found after a clear
+                                                                   or core-domain reset, replaced once
+                                                                   by an uncorrectable error if it
+                                                                   holds a corrected one
+   LAST_ERROR bit 30               reads 0                         set when the record drops an error
+                                                                   or is replaced, until the next
+                                                                   clear
+   error in the cycle of a         neither counted nor logged      counted, and logged in the new
+   COUNT_CLEAR write                                               record
+   register-domain reset alone     counts and record kept, but     counts and record kept
+                                   cleared after an odd number
+                                   of COUNT_CLEAR writes
+   ==============================  ==============================  ====================================
+
+A driver reads LAST_ERROR, and CE_COUNT and UE_COUNT if it needs the number
+of errors, and then writes 1 to COUNT_CLEAR bit 0. With bit 30 set, more
+errors were found than the record shows, and CE_COUNT and UE_COUNT give their
+number. An error found in the cycle of the clear is kept in the new counts
+and record, so the next read shows it. An error found after the read and
+before that cycle is cleared with the counts, so the driver should write
+COUNT_CLEAR right after the read.

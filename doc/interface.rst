@@ -579,7 +579,11 @@ following table.
    dispatch and flush in one cycle                not allowed
    flush and completion handshake in one cycle    the completion is delivered
    AXI4-Lite read and write of one register       the read returns the value before the write
-   counter clear and an ECC event in one cycle    the clear wins, and the event is not counted
+   counter clear and an ECC event in one cycle    the event is counted and logged, and the
+                                                  counts restart from that cycle's events
+                                                  (section 6.3)
+   two ECC events in one cycle                    both are counted, the record takes one and
+                                                  bit 30 of LAST_ERROR is set (section 6.3)
    =============================================  ===========================================
 
 6. Error correction and registers
@@ -619,15 +623,17 @@ following table.
    0x10    CE_COUNT        RO     0            [15:0] corrected errors, saturating
    0x14    UE_COUNT        RO     0            [15:0] uncorrectable errors, saturating
    0x18    CE_THRESHOLD    RW     0x10         [15:0] threshold, 0 disables it
-   0x1C    LAST_ERROR      RO     0            [5:0] SQ entry, [8] source (0 drain,
+   0x1C    LAST_ERROR      RO     0            first error since the last clear,
+                                               [5:0] SQ entry, [8] source (0 drain,
                                                1 load), [9] uncorrectable, [10] half
                                                (0 low, 1 high), [22:16] syndrome,
+                                               [30] an error was lost or replaced,
                                                [31] valid
    0x20    INJECT          RW     0            [0] arm (reads 1 while pending)
    0x24    INJECT_LOW      RW     0            bits flipped in data[31:0]
    0x28    INJECT_HIGH     RW     0            bits flipped in data[63:32]
    0x2C    COUNT_CLEAR     WO     0            writing 1 to [0] clears both counts and
-                                               LAST_ERROR
+                                               LAST_ERROR (section 6.3)
    ======  ==============  =====  ===========  ==========================================
 
 ``reg_irq`` is high when a bit of IRQ_STATUS and the same bit of IRQ_ENABLE
@@ -644,7 +650,53 @@ half gives a corrected error on each read of that store, and two bits give an
 uncorrectable one. Writing INJECT while an injection is pending, or writing 0
 to it, has no effect.
 
-When a drain read and a forwarding read both find an error in one cycle, both
-are counted, and LAST_ERROR keeps the uncorrectable one, or the drain's if
-both are of one kind. The counts are held in the core domain. An event reaches CE_COUNT and
-UE_COUNT within two ``reg_clk`` cycles of the read that found it.
+6.3 Error counts and log
+------------------------
+
+Each drain read and each forwarding read that finds a corrected or an
+uncorrectable error (section 6.1) is one error here, so at most two errors
+are found in one ``clk`` cycle. Each error adds one to CE_COUNT or UE_COUNT,
+and each count stops at 0xFFFF. The counts and LAST_ERROR are held in the
+core domain. An error reaches CE_COUNT and UE_COUNT within two ``reg_clk``
+cycles of the read that found it.
+
+LAST_ERROR logs the first error found after a core-domain reset or a count
+clear. A record of a corrected error (bit 9 = 0) is replaced by the first
+uncorrectable error, and a record of an uncorrectable error is kept until the
+next clear. Where the record takes one of two errors found in one cycle, it
+takes the uncorrectable one, or the drain's if both are of one kind. Bit 30 is
+set when an error is found that the record does not keep, or when a kept
+error is replaced. It stays set until the record is cleared, and it is 0
+whenever bit 31 is 0. The update of LAST_ERROR in a ``clk`` cycle without a
+clear is given in the following table.
+
+.. table:: LAST_ERROR update
+
+   ===========================  ====================  ================================  ============
+   Record before                Errors in the cycle   Record after                      Bit 30 after
+   ===========================  ====================  ================================  ============
+   empty (bit 31 = 0)           none                  empty                             0
+   empty                        one                   that error                        0
+   empty                        two                   the uncorrectable one, or the     1
+                                                      drain's if both are of one kind
+   corrected (bit 9 = 0)        corrected only        unchanged                         1
+   corrected                    one or two, at least  the uncorrectable one, or the     1
+                                one uncorrectable     drain's if both are
+                                                      uncorrectable
+   uncorrectable (bit 9 = 1)    one or two            unchanged                         1
+   valid (bit 31 = 1)           none                  unchanged                         unchanged
+   ===========================  ====================  ================================  ============
+
+A write of 1 to COUNT_CLEAR bit 0 acts in one ``clk`` cycle, the cycle that
+begins at the rising edge at which ``axil_bvalid`` of that write rises. Errors
+found before that cycle are cleared from both counts and from LAST_ERROR.
+Errors found in that cycle are counted and logged as if the counts and the
+record had been empty. CE_COUNT and UE_COUNT then hold the number of corrected
+and uncorrectable errors of that cycle, and LAST_ERROR takes that cycle's
+error by the table above, with bit 30 set only if two errors were found. A
+core-domain reset empties the counts and the record, and a register-domain
+reset alone leaves them as they are (section 2.2).
+
+Release 1.2 brings these rules. In release 1.1 LAST_ERROR kept the last error
+found, and a clear dropped any error found in its own cycle, which was then
+neither counted nor logged.

@@ -125,7 +125,7 @@ twice) are given in the following table.
                                both banks of ``lsq_sram`` (macros not counted)
    ``lsq_drain``               bank A read, SEC-DED correction, output queue,     651     5,634
                                entry free two cycles after the drain
-   ``lsq_ecc_log``             ECC counters, last error record, injection         51      427
+   ``lsq_ecc_log``             ECC counters, error record, injection              51      427
                                request, in the core domain
    ``lsq_regs``                AXI4-Lite slave, registers, interrupt              172     1,166
    ``lsq_control``             pointers, dispatch, commit and flush, readies      35      730
@@ -154,6 +154,21 @@ select works for any depth from 24 to 40, not only for powers of two.
 Each SQ and LQ entry has its own clock gate, an ``sdlclkp_4`` behind
 ``lsq_clock_gate`` whose test enable is ``scan_enable``, so there are 72
 gates at 24 entries (80 in run P5).
+
+``lsq_ecc_log`` counts every ECC error that a drain or forwarding read finds
+and keeps one error record in LAST_ERROR. Release 1.2 changes the record, as a
+functional ECO on the signed-off block of release 1.1. The record holds the
+first error found after a core-domain reset or a count clear, and an
+uncorrectable error replaces a record of a corrected one. Bit 30 of the
+record is set when an error is dropped or replaces the record. An error
+found in the cycle of a count clear is counted and logged, and the counts
+restart from that cycle's errors. The clear request is also masked by the
+register domain's reset state, because a register-domain reset returns the
+clear toggle to zero one cycle before ``reg_in_reset`` rises in the core
+domain. Release 1.1 kept the last error, lost an error found in the cycle of
+a clear, and took that cycle of a register-domain reset for a clear when the
+toggle was high. The rules are given in section
+"Error counts and log" of the interface specification.
 
 4. Pipelines
 ============

@@ -227,6 +227,53 @@ given in the following table.
                            handshake
    ======  ==============  ====================================================
 
+3.6 Error log of release 1.2
+----------------------------
+
+Release 1.2 is a functional ECO, so its testbench is a patch in ``eco/`` that
+make applies to a copy in ``build/eco1/`` together with the RTL and model
+change. The patched bench checks CE_COUNT, UE_COUNT and LAST_ERROR by the
+rules of the interface specification, section "Error counts and log". It
+keeps twelve runs, since the run ``registers`` (``+test=registers``) takes
+the place of ``axil``. That run repeats the register scenario of ``axil`` and
+then the directed cases of ``error_log`` (``+test=error_log``), which are
+given in the following table. Each case reads the registers over AXI4-Lite
+and compares whole 32-bit values.
+
+.. table:: Directed cases, ``error_log`` run
+
+   ====  ======================================================================
+   Case  Checks
+   ====  ======================================================================
+   1     the first error is kept, and an uncorrectable error replaces a
+         corrected record
+   2     an uncorrectable record is kept, bit 30 is set by a later error and
+         cleared by a count clear
+   3     a drain error and a load-pipe error meet in one cycle into an empty
+         record (both corrected, an uncorrectable load, an uncorrectable
+         drain), each with the load one cycle earlier, in the same cycle and
+         one cycle later
+   4     a clear lands in the cycle after, the cycle of and the cycle before
+         one error and two errors, which are counted and logged
+   5     a register-domain reset leaves a held record and its counts, with the
+         clear toggle low and with it high
+   ====  ======================================================================
+
+The bench plans the cycle of every error and of every clear from its own
+stimulus, counts each situation that it hits, and fails the run when a case
+was never hit. Case 5 with the toggle high found that a register-domain
+reset returned the clear toggle to zero one cycle before the core domain saw
+``reg_in_reset``, which cleared the counts and the record. The ECO masks the
+clear request with the register domain's reset state as well (design review,
+DR-23).
+
+Run on the release 1.1 RTL, ``error_log`` fails at its first case
+(``BENCH FAIL cycle 383: first error kept over a second: LAST_ERROR reads
+80380002, expected c0430001``). The sustained workload of the patched copy
+keeps 1.991 loads, 0.995 stores and 0.995 drains per cycle. Count
+saturation at 0xFFFF, and a load-pipe error alone in the cycle of a clear,
+are not reached.
+
 4. Protocol models
 ==================
 
