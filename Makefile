@@ -241,7 +241,7 @@ $(ECO1_FLOW)/5_3_eco.odb: eco/lsq_eco1.tcl flow/eco.tcl flow/eco_route.tcl flow/
 	mkdir -p $(ECO1_FLOW)/logs
 	cp $(FLOW_BUILD)/6_final.odb $(ECO1_FLOW)/6_0_base.odb
 	cp $(FLOW_BUILD)/scan_chains.tsv $(ECO1_FLOW)/scan_chains.tsv
-	ECO_FROM=6_0_base ECO_TO=5_3_eco ECO_PATCH=$(abspath eco/lsq_eco1.tcl) ECO_TAG=eco1_fix \
+	ECO_FROM=6_0_base ECO_TO=5_3_eco ECO_PATCH=$(abspath eco/lsq_eco1.tcl) ECO_TAG=eco1_fix ECO_SLEW_SHARE=0.95 \
 	  PYTHON=$(PYTHON) ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) FLOW_BUILD=$(abspath $(ECO1_FLOW)) \
 	  THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl \
 	  2>&1 | tee $(ECO1_FLOW)/logs/5_3_eco.log

@@ -169,13 +169,31 @@ set uncorrected [eco_inst {u_ecc_log/last_error[9]}]
 set valid_q     [eco_pin_net $valid Q]
 set held_ue     [eco_pin_net $uncorrected Q]
 
-set drain_event  [eco_net drain_ecc_event]
-set drain_ue     [eco_net drain_ecc_uncorrectable]
-set load_event   [eco_net load_event]
-set load_event_0 [eco_net {load_ecc_event[0]}]
-set load_event_1 [eco_net {load_ecc_event[1]}]
-set load_ue_0    [eco_net {load_ecc_uncorrectable[0]}]
-set load_ue_1    [eco_net {load_ecc_uncorrectable[1]}]
+# The load pipe's uncorrectable bit, as the log takes it, is the one gate fed
+# through one gate each by both pipes' bits
+proc gates_after {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach out [[$iterm getInst] getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach load [[$out getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend gates [$load getInst] }
+      }
+    }
+  }
+  return [lsort -unique $gates]
+}
+set pick_gates [lmap gate [gates_after [eco_net {load_ecc_uncorrectable[0]}]] {
+  expr {$gate in [gates_after [eco_net {load_ecc_uncorrectable[1]}]] ? $gate : [continue]}
+}]
+if {[llength $pick_gates] != 1} { eco_fail "[llength $pick_gates] gates pick the load pipe's uncorrectable bit" }
+set load_pick [lindex [lmap iterm [[lindex $pick_gates 0] getITerms] {
+  expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}
+}] 0]
+
+set drain_event [eco_net drain_ecc_event]
+set load_event  [eco_net load_event]
 set clear_toggle [eco_net clear_toggle]
 set clear_seen   [eco_net u_ecc_log/clear_seen]
 set reg_in_reset [eco_net reg_in_reset]
@@ -250,12 +268,37 @@ puts "lsq_eco1: [llength $records] record registers, clear pins\
 
 set at_log [eco_mean $records]
 
+# The copy of a net that a buffer of the log drives nearest to the record,
+# since the pipes' own nets run far from it
+proc eco_local {net} {
+  global at_log
+  lassign $at_log lx ly
+  set best $net
+  set distance -1
+  foreach copy [eco_repeated $net] {
+    set driver [eco_driver $copy]
+    if {$driver eq "NULL" || ![string match u_ecc_log/* [[$driver getInst] getName]]} continue
+    lassign [eco_center [$driver getInst]] x y
+    set length [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$distance < 0 || $length < $distance} {
+      set best $copy
+      set distance $length
+    }
+  }
+  return $best
+}
+set drain_event [eco_local $drain_event]
+set load_event  [eco_local $load_event]
+set drain_ue    [eco_local [eco_net drain_ecc_uncorrectable]]
+set load_ue     [eco_local $load_pick]
+puts "lsq_eco1: events from [join [lmap net [list $drain_event $drain_ue $load_event $load_ue] { $net getName }] {, }]"
+
 # The clear request is also masked by the register domain's own reset state,
 # which rises in the cycle that its reset returns the toggle to zero
-set toggle_seen [eco_gate u_ecc_log/eco1_toggle_seen xnor2_1 [list A $clear_toggle B $clear_seen] Y $at_log]
-set no_clear    [eco_gate u_ecc_log/eco1_no_clear or3_1 [list A $reg_in_reset B $reg_entering C $toggle_seen] X $at_log]
-set clear_taken [eco_gate u_ecc_log/eco1_clear_taken and2b_1 [list A_N $no_clear B $core_rst_n] X $at_log]
-set running     [eco_gate u_ecc_log/eco1_running and2_1 [list A $no_clear B $core_rst_n] X $at_log]
+set toggle_seen [eco_gate u_ecc_log/eco1_toggle_seen xnor2_2 [list A $clear_toggle B $clear_seen] Y $at_log]
+set no_clear    [eco_gate u_ecc_log/eco1_no_clear or3_4 [list A $reg_in_reset B $reg_entering C $toggle_seen] X $at_log]
+set clear_taken [eco_gate u_ecc_log/eco1_clear_taken and2b_4 [list A_N $no_clear B $core_rst_n] X $at_log]
+set running     [eco_gate u_ecc_log/eco1_running and2_2 [list A $no_clear B $core_rst_n] X $at_log]
 set error_found [eco_gate u_ecc_log/eco1_error_found or2_1 [list A $drain_event B $load_event] X $at_log]
 
 # The synchronous clear of every count and record register takes the new
@@ -288,9 +331,7 @@ while {[llength $old_request]} {
 }
 puts "lsq_eco1: the old clear request's cells [join $removed {, }] removed"
 
-set load_ue_1_seen [eco_gate u_ecc_log/eco1_load_ue_1 and2_1 [list A $load_event_1 B $load_ue_1] X $at_log]
-set load_detected  [eco_gate u_ecc_log/eco1_load_detected mux2_1 \
-  [list A0 $load_ue_1_seen A1 $load_ue_0 S $load_event_0] X $at_log]
+set load_detected  [eco_gate u_ecc_log/eco1_load_detected and2_1 [list A $load_event B $load_ue] X $at_log]
 set load_corrected [eco_gate u_ecc_log/eco1_load_corrected and2b_1 [list A_N $load_detected B $load_event] X $at_log]
 set drain_detected [eco_gate u_ecc_log/eco1_drain_detected and2_1 [list A $drain_event B $drain_ue] X $at_log]
 set drain_corrected [eco_gate u_ecc_log/eco1_drain_corrected and2b_1 [list A_N $drain_ue B $drain_event] X $at_log]
@@ -303,14 +344,14 @@ set new_ue         [eco_gate u_ecc_log/eco1_new_ue or2_1 [list A $drain_detected
 # A clear with an error in its cycle logs that error, so the record's clear
 # holds only without one
 set found_or_no_clear [eco_gate u_ecc_log/eco1_found_or_no_clear or2_1 [list A $error_found B $no_clear] X $at_log]
-set record_clear [eco_gate u_ecc_log/eco1_record_clear nand2_1 [list A $core_rst_n B $found_or_no_clear] Y $at_log]
+set record_clear [eco_gate u_ecc_log/eco1_record_clear nand2_4 [list A $core_rst_n B $found_or_no_clear] Y $at_log]
 foreach iterm $record_clear_pins {
   eco_move_pin $iterm $record_clear
 }
 
 set not_replaced [eco_gate u_ecc_log/eco1_not_replaced or2b_1 [list A $held_ue B_N $new_ue] X $at_log]
 set found_held   [eco_gate u_ecc_log/eco1_found_held and3_1 [list A $running B $error_found C $valid_q] X $at_log]
-set record_keep  [eco_gate u_ecc_log/eco1_record_keep and2_1 [list A $found_held B $not_replaced] X $at_log]
+set record_keep  [eco_gate u_ecc_log/eco1_record_keep and2_4 [list A $found_held B $not_replaced] X $at_log]
 foreach register $records {
   set bit [regsub {^.*last_error\\?\[(\d+)\\?\].*$} [$register getName] {\1}]
   eco_mux u_ecc_log/eco1_keep_$bit $register $record_keep [eco_pin_net $register Q]
@@ -320,7 +361,7 @@ foreach register $records {
 # Bit 30: an error lost or replaced since the clear
 # ------------------------------------------------------------------------------
 
-set lost_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1]
+set lost_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
 set lost_name   [eco_escaped {u_ecc_log/last_error[30]$_SDFF_PN0_}]
 if {[$eco_block findInst $lost_name] ne "NULL"} { eco_fail "$lost_name exists already" }
 set lost [odb::dbInst_create $eco_block $lost_master $lost_name]
@@ -370,7 +411,7 @@ set at_read [eco_center $read_data]
 set high_zero  [eco_gate u_regs/eco1_high_zero nor3_1 [list A $a7 B $a6 C $a5] Y $at_read]
 set low_zero   [eco_gate u_regs/eco1_low_zero nor2_1 [list A $a1 B $a0] Y $at_read]
 set index_ones [eco_gate u_regs/eco1_index_ones and3_1 [list A $a4 B $a3 C $a2] X $at_read]
-set at_record  [eco_gate u_regs/eco1_at_record and3_1 [list A $high_zero B $low_zero C $index_ones] X $at_read]
+set at_record  [eco_gate u_regs/eco1_at_record and3_4 [list A $high_zero B $low_zero C $index_ones] X $at_read]
 set read_fire  [eco_gate u_regs/eco1_read_record and3_1 [list A $at_record B $arvalid C $arready] X $at_read]
 set read_lost  [eco_gate u_regs/eco1_read_lost and3b_1 [list A_N $core_in_reset B $read_fire C $lost_q] X $at_read]
 
@@ -434,6 +475,41 @@ foreach line $lines {
 }
 close $listing
 puts "lsq_eco1: [$lost getName] follows [$nearest getName] on chain $chain"
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Each new cell moves to the mean of the cells and ports on its nets, four
+# times over, so that the new wires stay short; the round then legalizes
+# them with every other cell locked
+proc eco_neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} { lappend points [pin_center $other] }
+    }
+    foreach bterm [$net getBTerms] { lappend points [pin_center $bterm] }
+  }
+  return $points
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $eco_cells {
+    set points [eco_neighbours $inst]
+    if {![llength $points]} continue
+    set x 0
+    set y 0
+    foreach point $points {
+      lassign $point px py
+      incr x $px
+      incr y $py
+    }
+    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+  }
+}
 
 global_connect
 puts "lsq_eco1: [llength $eco_cells] cells added"

@@ -30,11 +30,14 @@ unset_case_analysis [get_ports {test_mode scan_enable}]
 
 # Targets of the round, in ns: the setup margin at ss_100C_1v60 and the
 # hold margin at ff_n40C_1v95 that sign-off must keep, 10 ps apart from the
-# flow's extraction, and 90% of the slew limit
+# flow's extraction, and 90% of the slew limit. A change of function on a
+# signed-off block sets a higher share (ECO_SLEW_SHARE), so that its round
+# leaves alone the nets that the base left under it.
 set setup_target 0.170
 set hold_target  0.030
 set slew_limit   0.75
-set slew_target  [expr {0.9 * $slew_limit}]
+set slew_share   [expr {[info exists ::env(ECO_SLEW_SHARE)] ? $::env(ECO_SLEW_SHARE) : 0.9}]
+set slew_target  [expr {$slew_share * $slew_limit}]
 set sram_share   0.9
 
 proc worst_slack {corner side} {

@@ -352,12 +352,16 @@ reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each respo
 # ------------------------------------------------------------------------------
 
 # The ECO starts from the base's final database and keeps its ports, pins,
-# outline, placement and clock tree
+# outline, placement and clock tree. Fill is not compared, and the round
+# moves or resizes no start cell.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ecc_log/last_error[30]*"]
-reason = """the new register of LAST_ERROR[30] joins the clock tree as a new sink"""
+except = ["u_ecc_log/last_error[30]*", "u_ecc_log._332_", "u_ecc_log._333_", "u_ecc_log._335_"]
+reason = """u_ecc_log/last_error[30] is the new register of LAST_ERROR[30], a new sink of \
+the clock tree; u_ecc_log._332_, _333_ and _335_ formed the old clear request \
+(the toggle compare and reg_in_reset), which the new request with the \
+register domain's reset state replaces, so the change removes them"""
 
 # ------------------------------------------------------------------------------
 # ECO size
