@@ -387,7 +387,7 @@ set lost_next   [eco_gate u_ecc_log/eco1_lost_next a21o_1 [list A1 $both_found A
 foreach {kind first second} [list ce $drain_corrected $load_corrected ue $drain_detected $load_detected] {
   set bit0 [eco_inst u_ecc_log/${kind}_count\[0\]]
   set bit1 [eco_inst u_ecc_log/${kind}_count\[1\]]
-  set one  [eco_gate u_ecc_log/eco1_${kind}_fresh_0 xor2_1 [list A $first B $second] X [eco_center $bit0]]
+  set one  [eco_gate u_ecc_log/eco1_${kind}_fresh_0 xor2_2 [list A $first B $second] X [eco_center $bit0]]
   set two  [eco_gate u_ecc_log/eco1_${kind}_fresh_1 and2_1 [list A $first B $second] X [eco_center $bit1]]
   eco_mux u_ecc_log/eco1_${kind}_clear_0 $bit0 $clear_taken $one
   eco_mux u_ecc_log/eco1_${kind}_clear_1 $bit1 $clear_taken $two
@@ -408,12 +408,12 @@ set arready [eco_register_output axil_arready]
 set core_in_reset [eco_net core_in_reset]
 
 set at_read [eco_center $read_data]
-set high_zero  [eco_gate u_regs/eco1_high_zero nor3_1 [list A $a7 B $a6 C $a5] Y $at_read]
-set low_zero   [eco_gate u_regs/eco1_low_zero nor2_1 [list A $a1 B $a0] Y $at_read]
-set index_ones [eco_gate u_regs/eco1_index_ones and3_1 [list A $a4 B $a3 C $a2] X $at_read]
+set high_zero  [eco_gate u_regs/eco1_high_zero nor3_2 [list A $a7 B $a6 C $a5] Y $at_read]
+set low_zero   [eco_gate u_regs/eco1_low_zero nor2_2 [list A $a1 B $a0] Y $at_read]
+set index_ones [eco_gate u_regs/eco1_index_ones and3_2 [list A $a4 B $a3 C $a2] X $at_read]
 set at_record  [eco_gate u_regs/eco1_at_record and3_4 [list A $high_zero B $low_zero C $index_ones] X $at_read]
-set read_fire  [eco_gate u_regs/eco1_read_record and3_1 [list A $at_record B $arvalid C $arready] X $at_read]
-set read_lost  [eco_gate u_regs/eco1_read_lost and3b_1 [list A_N $core_in_reset B $read_fire C $lost_q] X $at_read]
+set read_fire  [eco_gate u_regs/eco1_read_record and3_4 [list A $at_record B $arvalid C $arready] X $at_read]
+set read_lost  [eco_gate u_regs/eco1_read_lost and3b_2 [list A_N $core_in_reset B $read_fire C $lost_q] X $at_read]
 
 set d [$read_data findITerm D]
 set old [$d getNet]

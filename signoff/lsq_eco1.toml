@@ -367,14 +367,16 @@ register domain's reset state replaces, so the change removes them"""
 # ECO size
 # ------------------------------------------------------------------------------
 
-# The netlist change adds 53 cells. The repair round may add buffers for
-# the new nets' loads and hold, and reroutes the changed nets with their
-# neighbours' detours.
+# The netlist change adds 52 cells and removes 3. Its round may add a
+# repeater or a driving buffer on each of its 27 new signal nets and a few
+# hold buffers, which bounds the cells added at 100. The two rounds reroute
+# the nets whose pins changed (139 in trial E13) and the detailed router
+# moves about as many neighbours again (227 rerouted for 165 changed in
+# trial E11), which bounds the rerouted nets at 400.
 [[goal]]
 figure = "cells_added"
-max    = 120
+max    = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1500
-
+max    = 400
