@@ -156,7 +156,7 @@ views: $(FLOW_BUILD)/6_final.odb flow/views.tcl
 	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/lsq.v
 	ls -l $(VIEWS)
 
-.PHONY: check-views check-views-catches picture eco1 eco1-copy eco1-synth
+.PHONY: check-views check-views-catches picture picture-eco1 eco1 eco1-copy eco1-synth
 
 # Views against the final database
 check-views:
@@ -177,6 +177,25 @@ picture: $(FLOW_BUILD)/6_final.odb flow/picture.py
 	mkdir -p $(dir $(PICTURE))
 	klayout -zz -r flow/picture.py -rd layout=$(FLOW_BUILD)/6_final.def -rd lefs=$(PICTURE_LEFS) \
 	  -rd png=$(PICTURE) -rd width=900
+
+# Views of the ECO's block, the one handed over
+VIEWS_ECO1 ?= build/views_eco1
+
+.PHONY: views-eco1 check-views-eco1
+
+views-eco1: $(ECO1_FLOW)/6_final.odb flow/views.tcl
+	$(MAKE) --no-print-directory -o $(ECO1_FLOW)/6_final.odb FLOW_BUILD=$(ECO1_FLOW) VIEWS=$(VIEWS_ECO1) views
+
+check-views-eco1:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) VIEWS=$(VIEWS_ECO1) check-views
+
+# The ECO's block with its new cells ringed
+ECO1_PICTURE ?= $(VIEWS)/lsq_eco1.png
+
+picture-eco1: $(ECO1_FLOW)/6_final.odb flow/picture.py
+	mkdir -p $(dir $(ECO1_PICTURE))
+	klayout -zz -r flow/picture.py -rd layout=$(ECO1_FLOW)/6_final.def -rd lefs=$(PICTURE_LEFS) \
+	  -rd png=$(ECO1_PICTURE) -rd width=900 -rd 'mark=/eco1_|^eco1_fix|last_error\[30\]'
 
 # Approved cell pairs that break npc.2 when abutted (fill list of the ECO)
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd

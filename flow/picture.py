@@ -21,6 +21,7 @@ OTHER_COLOUR = 0xC8C8C8
 SRAM_COLOUR = 0xF2F2F2
 SRAM_FRAME = 0x404040
 PIN_COLOUR = 0x000000
+MARK_COLOUR = 0xE00000
 TEXT_COLOUR = 0x202020
 
 PHYSICAL_ONLY = re.compile(r"sky130_fd_sc_hd__(fill|tap|decap)")
@@ -31,6 +32,11 @@ SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 UNIT = re.compile(r"(u_\w+)/")
 PIN_LENGTH = 30.0
 PIN_WIDTH = 2.0
+
+# Cells named by the optional mark pattern (an ECO's) get a ring, since a
+# cell is below a pixel at this scale
+MARK = re.compile(globals()["mark"]) if globals().get("mark") else None
+MARK_SIZE = 14.0
 
 # ------------------------------------------------------------------------------
 # Placed DEF
@@ -72,6 +78,7 @@ die = outline.bbox().to_dtype(placed.dbu)
 units = {}
 other = []
 srams = []
+marked = []
 for inst in top.each_inst():
     name = inst.property(1)
     if name is None:
@@ -83,6 +90,8 @@ for inst in top.each_inst():
         srams.append((name, box))
     elif PHYSICAL_ONLY.match(master):
         continue
+    if MARK and MARK.search(name):
+        marked.append(box)
     elif UNIT.match(name):
         units.setdefault(UNIT.match(name).group(1), []).append(box)
     else:
@@ -126,6 +135,13 @@ for unit in order:
     for box in units[unit]:
         unit_shapes.insert(box)
 
+mark_shapes = new_layer(MARK_COLOUR, MARK_COLOUR, hollow=True)
+for box in marked:
+    centre = box.center()
+    mark_shapes.insert(db.DBox(centre.x - MARK_SIZE, centre.y - MARK_SIZE, centre.x + MARK_SIZE, centre.y + MARK_SIZE))
+if MARK:
+    print(f"picture: {len(marked)} cells marked")
+
 sram_shapes = new_layer(SRAM_COLOUR, SRAM_FRAME)
 label_shapes = new_layer(TEXT_COLOUR, TEXT_COLOUR)
 for name, box in srams:
@@ -163,6 +179,8 @@ for pin in pin_boxes:
 notch = (db.Region(outline.bbox()) - outline).bbox().to_dtype(placed.dbu)
 entries = [(unit, unit_colours[unit]) for unit in order]
 entries += [("other cells", OTHER_COLOUR), ("SRAM macro", SRAM_COLOUR), ("signal pins", PIN_COLOUR)]
+if MARK:
+    entries.append(("ECO cells (ring)", MARK_COLOUR))
 rows = (len(entries) + 1) // 2
 pitch = min(80.0, (notch.height() - 100) / rows)
 swatch = pitch * 0.6
