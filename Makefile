@@ -189,13 +189,14 @@ views-eco1: $(ECO1_FLOW)/6_final.odb flow/views.tcl
 check-views-eco1:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) VIEWS=$(VIEWS_ECO1) check-views
 
-# The ECO's block with its new cells ringed
+# The ECO's block with its new cells ringed. The base's own ECO round names
+# its buffers eco1_drive, eco1_split and eco1_sram, which are left out.
 ECO1_PICTURE ?= $(VIEWS)/lsq_eco1.png
 
 picture-eco1: $(ECO1_FLOW)/6_final.odb flow/picture.py
 	mkdir -p $(dir $(ECO1_PICTURE))
 	klayout -zz -r flow/picture.py -rd layout=$(ECO1_FLOW)/6_final.def -rd lefs=$(PICTURE_LEFS) \
-	  -rd png=$(ECO1_PICTURE) -rd width=900 -rd 'mark=/eco1_|^eco1_fix|last_error\[30\]'
+	  -rd png=$(ECO1_PICTURE) -rd width=900 -rd 'mark=^u_(ecc_log|regs)/eco1_(?!drive_|split_|sram_)|^eco1_fix|last_error\[30\]'
 
 # Approved cell pairs that break npc.2 when abutted (fill list of the ECO)
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd

@@ -15,69 +15,89 @@ store data in two banks of three SRAM macros. It is hardened flat on
 sky130hd, restricted to the foundry's approved cells, at 79 MHz, in an
 L-shaped die of 3,060 x 1,530 um.
 
-The figures below come from the release run S19, made by
-``signoff run signoff/lsq.toml --release`` (version 1.6d) on the final
-database of run R15 (RTL 2b1ef07, flow commit 8d55e45, 66,660 cells). R15 is
-a fresh clone of commit 8d55e45, built in an empty folder by one
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` with no restart and no
-change to the clone. Run S18, the sign-off run of R15's make, read the same
-inputs and judged every item as S19 did, with the same figures. It wrote
-those figures to ``runs/signoff.csv`` for S19 to compare. Both runs used the
-configuration of commit 8d55e45, whose pending list is empty (section 7).
-The make also ran the project's own checks and the clock report (sections 4
-and 5).
+Release 1.2 is the block of run R18, a fresh clone of commit d2805d0 built
+in an empty folder by one ``make -j2 signoff SIGNOFF_FLAGS=--record
+THREADS=8``. The make builds the base (the flow of release 1.1 with setup
+repair at global route aimed at +0.1 ns) and then the ECO of the error log
+on the base's final database, and it runs the sign-off command with its
+configurations ``signoff/lsq.toml`` (the base, run S25) and
+``signoff/lsq_eco1.toml`` (the ECO, run S26), the project's own checks and
+the clock report on both. S27 and S28 are the release runs
+(``signoff run ... --release``) of the two configurations on the same
+databases. The block that is handed over is the ECO's.
 
-Release 1.1 changes two stages of the flow. The ECO repairs the routed
-database in two bounded rounds on the flow's extraction, and it reroutes
-only the nets whose pins changed, 123 of 66,796 signal nets in R15's first
-round and 12 of 66,800 in its second. The clock tree stage moves the
-register tree's feed buffer ``clkbuf_regs_0_core_clk`` to the Steiner point
-of the clock root's net, and it delays the early port-register leaves, which
-the ECO balanced until release 1.0. The record of runs E5 to V7 gives the
-trials behind both changes.
+``lsq_eco1`` includes the same locked limits as ``lsq``. It reads the
+patched copy's design, bench and synthesis from ``build/eco1``, and its
+``[frozen]`` table starts from the base's final database and keeps the
+ports, pins, pin order, outline, placement and clock tree. The new register
+``u_ecc_log/last_error[30]`` (a new clock sink) and the three gates of the
+old clear request that the change removes are its only exceptions. Its
+goals bound the cells added at 100 and the nets rerouted at 400, from the
+52 cells and 27 nets of the change and the trials of the round.
 
-Release 1.0 (run R10, flow commit 8a5cc25) was not signed off. Its sign-off
-run S13 ended SIGNOFF OPEN and its release run S14 SIGNOFF FAIL, both on the
-slew of the clock root's net at ss_100C_1v60. The input of
-``clkbuf_regs_0_core_clk`` read 0.7527 ns against 0.75 ns there, after the
-ECO had routed the whole block again.
-
-The commit after the release changes one flow setting: setup repair at
-global route aims at +0.1 ns. That flow, run from R15's clock tree database
-(run R16), gave SIGNOFF PASS in its sign-off run S20 with setup slack
-+0.136 ns and hold slack +0.048 ns. It has not been built by a clean make,
-and this report keeps to S19.
+Release 1.1 (run R15, commit 8d55e45, S18 and S19) and release 1.0 (run
+R10, commit 8a5cc25, SIGNOFF OPEN) are the earlier releases. Section 2 gives
+the verdicts and main figures of release 1.2. The per-check tables of
+sections 3 to 5 are those of release 1.1 (S19 and R15), whose checks and
+items release 1.2 repeats; the records of the runs give the changes.
 
 2. Verdict
 ==========
 
-S19 ended with the following verdict and figures.
+The four runs of release 1.2 ended with the following verdicts.
 
 .. code-block:: text
 
-   SIGNOFF PASS lsq: 31 passed; not applicable: frozen, rebuilt, levels
-   figures: bench_loads_per_cycle=1.991 bench_stores_per_cycle=0.995 bench_drains_per_cycle=0.995 synth_cells=51205 die_area_um2=4.6818e+06 core_area_um2=4.5804e+06 cell_area_um2=6.1225e+05 wire_length_um=4.1826e+06 power_mw=123.49 period_ns=12.66 setup_slack_ns=0.077101 hold_slack_ns=0.044493 timed_endpoints=37164 exceptions=4 excepted_endpoints=0
+   S25: SIGNOFF PASS lsq: 30 passed; not applicable: frozen, rebuilt, levels, record
+   S26: SIGNOFF PASS lsq_eco1: 31 passed; not applicable: rebuilt, levels, record
+   S27: SIGNOFF PASS lsq: 31 passed; not applicable: frozen, rebuilt, levels
+   S28: SIGNOFF PASS lsq_eco1: 32 passed; not applicable: rebuilt, levels
 
-The block is signed off. Of the 34 checks, 31 pass and three have nothing to
-judge (section 8). Setup and hold are met at every corner in both modes,
-with the least setup slack of 0.077 ns at ss_100C_1v60 and the least hold
-slack of 0.044 ns at ff_n40C_1v95. Slew, capacitance and fanout are within
-their limits at every corner, and so are clock slew and port skew. DRC, LVS,
-the antenna rules, the static IR drop and every goal pass.
+Both blocks are signed off, with an empty pending list. The release runs
+compared their figures with those that the make's runs wrote to
+``runs/signoff.csv`` (17 items each). For the ECO the ``frozen`` check
+passed with its four exceptions, and ``goals`` with 56 cells added and 161
+nets rerouted against the bounds of 100 and 400. Setup and hold are met at
+every corner in both modes. The least setup slack is +0.136 ns in the base
+and +0.133 ns in the ECO, and the least hold slack +0.048 ns in both, at
+ss_100C_1v60 and ff_n40C_1v95.
 
-The worst slew, 0.6696 ns at ss_100C_1v60, is at the address pin
-``addr1[3]`` of ``u_bank_b_high``, one of the SRAM pins that the
-configuration holds to the SDC's 0.75 ns limit in place of the macro's own.
-The clock root's net, which failed in release 1.0, is within the limit.
+The main figures of the base and of the ECO are given in the following
+table, with release 1.1 for comparison.
 
-S18 judged the same items and ended with the following verdict.
+.. table:: Main figures of release 1.2
 
-.. code-block:: text
+   ==================================  ===============  ===============  ===============
+   Figure                              Release 1.1      Base (S25)       ECO (S26)
+                                       (S19)
+   ==================================  ===============  ===============  ===============
+   setup slack, ss_100C_1v60           +0.077 ns        +0.136 ns        +0.133 ns
+   hold slack, ff_n40C_1v95            +0.044 ns        +0.048 ns        +0.048 ns
+   port skew, ss_100C_1v60             0.467 ns         0.472 ns         0.472 ns
+   worst register clock slew, tt       104.96 ps        103.10 ps        103.10 ps
+   worst slew, ss_100C_1v60            0.670 ns         0.663 ns         0.663 ns
+   worst SRAM read-data load           23.53 fF         24.10 fF         24.10 fF
+   worst output-port slew              0.673 ns         0.664 ns         0.664 ns
+   power on the workload               123.5 mW         123.5 mW         123.6 mW
+   static IR drop                      0.42%            0.42%            0.42%
+   cell area (sign-off)                612,251 um2      612,645 um2      613,261 um2
+   registers                           7,758            7,758            7,759
+   synthesized cells                   51,205           51,205           51,167
+   cells added, removed                                                  56, 3
+   cells resized, moved                                                  0, 0
+   nets rerouted                                                         161
+   ==================================  ===============  ===============  ===============
 
-   SIGNOFF PASS lsq: 30 passed; not applicable: frozen, rebuilt, levels, record
-
-Its record check had nothing to compare, because S18 wrote the figures that
-S19 compared.
+The worst output-port slew and the worst SRAM read-data load were read on
+each final database and its extraction at ss_100C_1v60 (run M1, an
+OpenROAD session with the flow's views), since the sign-off command gives
+neither by itself. The ECO loses 3.1 ps of setup on the base's own worst
+path, from ``flush_sq_index[1]`` to the clock gate of store entry 16, which
+the change does not touch. 1.1 ps of it is the mean core-clock arrival, to
+which the port budgets refer, moving later with the new sink and the
+rerouted wires (3.8464 ns to 3.8475 ns). Hold moves by 0.02 ps. The ECO
+adds one register and changes the synthesized cell count of the patched
+copy, whose synthesis is only the reference for equivalence.
 
 3. Checks of the sign-off command
 =================================

@@ -77,6 +77,26 @@ S18    2b1ef07   24    whole sign-off      +0.077    0          +0.044    0     
 S19    2b1ef07   24    release sign-off    +0.077    0          +0.044    0         0       66,660   612,251     r15_release.rst
 R16    2b1ef07   24    ECO round, final    +0.135    0          +0.049    0         0       66,670   602,503     r15_release.rst
 S20    2b1ef07   24    whole sign-off      +0.136    0          +0.048    0         0       66,670   612,645     r15_release.rst
+R17    2b1ef07   24    whole sign-off      +0.135    0          +0.049    0         0       66,670   602,503     r18_release.rst
+S21    2b1ef07   24    sign-off on R17     +0.136    0          +0.048    0         0       66,670   612,645     r18_release.rst
+C4     2b1ef07   24    clock tree          n/a       n/a        n/a       n/a       n/a     n/a      n/a         r18_release.rst
+E9     2b1ef07   24    ECO round           +0.135    0          +0.049    0         0       n/a      n/a         r18_release.rst
+E10    eco1      24    ECO round 2         not run   not run    not run   0         0       n/a      n/a         r18_release.rst
+E11    eco1      24    ECO, final          +0.100    0          +0.049    0         0       66,744   603,325     r18_release.rst
+S22    eco1      24    sign-off on E11     +0.102    0          +0.047    0         0       n/a      613,510     r18_release.rst
+E12    eco1      24    ECO, final          +0.095    0          +0.049    0         0       66,736   603,219     r18_release.rst
+E13    eco1      24    ECO, final          +0.133    0          +0.049    0         0       66,729   603,138     r18_release.rst
+S23    eco1      24    part of sign-off    n/a       n/a        n/a       0         0       n/a      n/a         r18_release.rst
+E14    eco1      24    ECO, final          +0.128    0          +0.049    0         0       66,723   603,078     r18_release.rst
+S24    eco1      24    part of sign-off    +0.133    0          +0.048    0         0       n/a      613,260     r18_release.rst
+D3     2b1ef07   24    ECO detail route    n/a       n/a        n/a       0         12      n/a      n/a         r18_release.rst
+F1     eco1      24    function checks     n/a       n/a        n/a       n/a       n/a     n/a      n/a         r18_release.rst
+R18    eco1      24    base and ECO        +0.128    0          +0.049    0         0       66,723   603,078     r18_release.rst
+S25    2b1ef07   24    sign-off, base      +0.136    0          +0.048    0         0       66,670   612,645     r18_release.rst
+S26    eco1      24    sign-off, ECO       +0.133    0          +0.048    0         0       66,723   613,261     r18_release.rst
+S27    2b1ef07   24    release, base       +0.136    0          +0.048    0         0       66,670   612,645     r18_release.rst
+S28    eco1      24    release, ECO        +0.133    0          +0.048    0         0       66,723   613,261     r18_release.rst
+V8     eco1      24    views of the ECO    n/a       n/a        n/a       n/a       n/a     n/a      n/a         r18_release.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  ======  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
@@ -167,3 +187,26 @@ sign-off command's.
 R16 is R15's flow with setup repair at global route aimed at +0.1 ns, from
 R14's clock tree database, and S20 the sign-off run on its final database
 outside a checkout with the lock.
+
+R17 is a fresh clone of commit b8ed838, the flow with setup repair at
+global route aimed at +0.1 ns, built by one ``make signoff
+SIGNOFF_FLAGS=--record``; it is the base of release 1.2, and S21 its
+sign-off run. C4 and E9 are its clock tree and ECO stages run again from
+its own databases with ``pin_center`` shared, and both wrote databases
+byte-identical to R17's. E10 to E14 are trials of the first-error ECO on a
+copy of R17's final database, and RTL ``eco1`` is the patched copy that
+``eco/lsq_eco1.patch`` makes of 2b1ef07. S22 to S24 are sign-off runs
+(S23 and S24 in part, with ``--only``) of ``signoff/lsq_eco1.toml`` on
+them. D3 is the ECO round on a copy of R17's routed database with a
+routing blockage over one gate, which tried to make the router report
+DRT-1231. F1 is ``make function-eco1``. The figures of the E runs are the
+flow's own final reports, those of the S runs the sign-off command's.
+R18 is the release run of release 1.2, a fresh clone of commit d2805d0
+built by one ``make -j2 signoff SIGNOFF_FLAGS=--record``; its row gives the
+ECO's final database, and its base equals R17's. S25 and S26 are the
+sign-off runs of that make, S27 and S28 the release runs on the same
+databases, and V8 the views of the ECO's final database. M1 is an
+OpenROAD session on the final databases of R17, E14 and R18 (base and ECO)
+and their extraction at ss_100C_1v60, which read the worst output-port slew
+and the worst SRAM read-data load, since the sign-off command gives neither
+by itself.

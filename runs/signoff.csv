@@ -2,15 +2,30 @@ name,figure,value
 lsq,bench_drains_per_cycle,0.995
 lsq,bench_loads_per_cycle,1.991
 lsq,bench_stores_per_cycle,0.995
-lsq,cell_area_um2,612251
+lsq,cell_area_um2,612645
 lsq,core_area_um2,4.58043e+06
 lsq,die_area_um2,4.6818e+06
 lsq,excepted_endpoints,0
 lsq,exceptions,4
-lsq,hold_slack_ns,0.044493
+lsq,hold_slack_ns,0.047842
 lsq,period_ns,12.66
-lsq,power_mw,123.49
-lsq,setup_slack_ns,0.077101
+lsq,power_mw,123.548
+lsq,setup_slack_ns,0.136413
 lsq,synth_cells,51205
 lsq,timed_endpoints,37164
-lsq,wire_length_um,4.1826e+06
+lsq,wire_length_um,4.18728e+06
+lsq_eco1,bench_drains_per_cycle,0.995
+lsq_eco1,bench_loads_per_cycle,1.991
+lsq_eco1,bench_stores_per_cycle,0.995
+lsq_eco1,cell_area_um2,613261
+lsq_eco1,core_area_um2,4.58043e+06
+lsq_eco1,die_area_um2,4.6818e+06
+lsq_eco1,excepted_endpoints,0
+lsq_eco1,exceptions,4
+lsq_eco1,hold_slack_ns,0.047823
+lsq_eco1,period_ns,12.66
+lsq_eco1,power_mw,123.562
+lsq_eco1,setup_slack_ns,0.133338
+lsq_eco1,synth_cells,51167
+lsq_eco1,timed_endpoints,37168
+lsq_eco1,wire_length_um,4.19387e+06
