@@ -299,7 +299,7 @@ did not change.
 
 The retry on DRT-1231 was not seen. Run D3 took a copy of R17's routed
 database through the round at four threads with a met1 and li1 blockage
-over ``u_control/_0587_`` (``tests/cases/drt1231_overlap.tcl`` as
+over ``u_control/_0587_`` (``tests/cases/drt1231_blockage.tcl`` as
 ``ECO_PATCH``). The router found access to every pin and ended with 12
 violations around the blockage, so the round stopped with ``eco: detailed
 route try 1 failed without DRT-1231``, as it should for any other failure.

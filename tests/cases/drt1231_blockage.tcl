@@ -1,5 +1,5 @@
 # ==============================================================================
-# drt1231_overlap.tcl : blockage that leaves pins without router access
+# drt1231_blockage.tcl : blockage that leaves pins without router access
 # ==============================================================================
 
 # Sourced by flow/eco.tcl as ECO_PATCH on a copy of a routed database. A
@@ -14,10 +14,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if {$victim eq ""} { error "drt1231_overlap: no nand2_1 in u_control" }
+if {$victim eq ""} { error "drt1231_blockage: no nand2_1 in u_control" }
 set box [$victim getBBox]
 foreach name {li1 met1} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
     [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-puts "drt1231_overlap: li1 and met1 blocked over [$victim getName]"
+puts "drt1231_blockage: li1 and met1 blocked over [$victim getName]"
