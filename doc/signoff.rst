@@ -33,7 +33,7 @@ ports, pins, pin order, outline, placement and clock tree. The new register
 ``u_ecc_log/last_error[30]`` (a new clock sink) and the three gates of the
 old clear request that the change removes are its only exceptions. Its
 goals bound the cells added at 100 and the nets rerouted at 400, from the
-52 cells and 27 nets of the change and the trials of the round.
+52 cells and nets of the change and the trials of the round.
 
 Release 1.1 (run R15, commit 8d55e45, S18 and S19) and release 1.0 (run
 R10, commit 8a5cc25, SIGNOFF OPEN) are the earlier releases. Section 2 gives

@@ -367,9 +367,10 @@ register domain's reset state replaces, so the change removes them"""
 # ECO size
 # ------------------------------------------------------------------------------
 
-# The netlist change adds 52 cells and removes 3. Its round may add a
-# repeater or a driving buffer on each of its 27 new signal nets and a few
-# hold buffers, which bounds the cells added at 100. The two rounds reroute
+# The netlist change adds 52 cells, each on a new net, and removes 3. Its
+# round adds a repeater or a driving buffer on the new nets that miss their
+# slew (10 in trial E13, 4 in E14) and may add hold buffers, so the cells
+# added are bounded at 100, room for as many again as the change. The two rounds reroute
 # the nets whose pins changed (139 in trial E13) and the detailed router
 # moves about as many neighbours again (227 rerouted for 165 changed in
 # trial E11), which bounds the rerouted nets at 400.
