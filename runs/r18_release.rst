@@ -218,7 +218,8 @@ both blocks, and the clock report ran on both.
    S28: SIGNOFF PASS lsq_eco1: 32 passed; not applicable: rebuilt, levels
 
 The release runs S27 and S28 then ran on the same databases, side by side
-with V8, from 20:35 to 21:04.
+with V8, from 20:35 to 21:04. CI (``.ci/run`` in a fresh clone, with an empty environment and
+HOME) passed on the release commit d2805d0 in 818 s.
 
 The ``[frozen]`` check of S26 compared the ECO's final database with the
 base's and read the following figures. Its exceptions matched the new
