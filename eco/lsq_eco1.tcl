@@ -101,16 +101,11 @@ proc eco_register_output {port} {
   return [expr {[eco_repeater $inst] ? [eco_pin_net $inst A] : [$iterm getNet]}]
 }
 
-proc eco_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc eco_mean {insts} {
   set x 0
   set y 0
   foreach inst $insts {
-    lassign [eco_center $inst] cx cy
+    lassign [pin_center $inst] cx cy
     incr x $cx
     incr y $cy
   }
@@ -148,7 +143,7 @@ proc eco_mux {name register select value} {
   set d [$register findITerm D]
   set old [$d getNet]
   $d disconnect
-  set net [eco_gate $name mux2_1 [list A0 $old A1 $value S $select] X [eco_center $register]]
+  set net [eco_gate $name mux2_1 [list A0 $old A1 $value S $select] X [pin_center $register]]
   $d connect $net
   return $net
 }
@@ -278,7 +273,7 @@ proc eco_local {net} {
   foreach copy [eco_repeated $net] {
     set driver [eco_driver $copy]
     if {$driver eq "NULL" || ![string match u_ecc_log/* [[$driver getInst] getName]]} continue
-    lassign [eco_center [$driver getInst]] x y
+    lassign [pin_center [$driver getInst]] x y
     set length [expr {abs($x - $lx) + abs($y - $ly)}]
     if {$distance < 0 || $length < $distance} {
       set best $copy
@@ -365,7 +360,7 @@ set lost_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
 set lost_name   [eco_escaped {u_ecc_log/last_error[30]$_SDFF_PN0_}]
 if {[$eco_block findInst $lost_name] ne "NULL"} { eco_fail "$lost_name exists already" }
 set lost [odb::dbInst_create $eco_block $lost_master $lost_name]
-lassign [eco_center $valid] vx vy
+lassign [pin_center $valid] vx vy
 $lost setLocation $vx $vy
 $lost setPlacementStatus PLACED
 lappend eco_cells $lost
@@ -373,7 +368,7 @@ set lost_q [odb::dbNet_create $eco_block [eco_escaped {last_error[30]}]]
 [$lost findITerm Q] connect $lost_q
 [$lost findITerm CLK] connect [eco_pin_net $valid CLK]
 
-set at_lost [eco_center $valid]
+set at_lost [pin_center $valid]
 set both_found  [eco_gate u_ecc_log/eco1_both_found and2_1 [list A $drain_event B $load_event] X $at_lost]
 set lost_held   [eco_gate u_ecc_log/eco1_lost_held a21o_1 [list A1 $error_found A2 $valid_q B1 $lost_q] X $at_lost]
 set lost_run    [eco_gate u_ecc_log/eco1_lost_running and2_1 [list A $lost_held B $running] X $at_lost]
@@ -387,8 +382,8 @@ set lost_next   [eco_gate u_ecc_log/eco1_lost_next a21o_1 [list A1 $both_found A
 foreach {kind first second} [list ce $drain_corrected $load_corrected ue $drain_detected $load_detected] {
   set bit0 [eco_inst u_ecc_log/${kind}_count\[0\]]
   set bit1 [eco_inst u_ecc_log/${kind}_count\[1\]]
-  set one  [eco_gate u_ecc_log/eco1_${kind}_fresh_0 xor2_2 [list A $first B $second] X [eco_center $bit0]]
-  set two  [eco_gate u_ecc_log/eco1_${kind}_fresh_1 and2_1 [list A $first B $second] X [eco_center $bit1]]
+  set one  [eco_gate u_ecc_log/eco1_${kind}_fresh_0 xor2_2 [list A $first B $second] X [pin_center $bit0]]
+  set two  [eco_gate u_ecc_log/eco1_${kind}_fresh_1 and2_1 [list A $first B $second] X [pin_center $bit1]]
   eco_mux u_ecc_log/eco1_${kind}_clear_0 $bit0 $clear_taken $one
   eco_mux u_ecc_log/eco1_${kind}_clear_1 $bit1 $clear_taken $two
 }
@@ -407,7 +402,7 @@ set arvalid [eco_port_net axil_arvalid]
 set arready [eco_register_output axil_arready]
 set core_in_reset [eco_net core_in_reset]
 
-set at_read [eco_center $read_data]
+set at_read [pin_center $read_data]
 set high_zero  [eco_gate u_regs/eco1_high_zero nor3_2 [list A $a7 B $a6 C $a5] Y $at_read]
 set low_zero   [eco_gate u_regs/eco1_low_zero nor2_2 [list A $a1 B $a0] Y $at_read]
 set index_ones [eco_gate u_regs/eco1_index_ones and3_2 [list A $a4 B $a3 C $a2] X $at_read]
@@ -435,7 +430,7 @@ set nearest ""
 set best 0
 foreach register $records {
   if {[scan_successor $register] eq "NULL"} continue
-  lassign [eco_center $register] x y
+  lassign [pin_center $register] x y
   set distance [expr {abs($x - $vx) + abs($y - $vy)}]
   if {$nearest eq "" || $distance < $best} {
     set nearest $register

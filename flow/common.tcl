@@ -157,7 +157,7 @@ proc report_corners {stage} {
 # Registers, clock roots and SRAM read-data loads
 # ------------------------------------------------------------------------------
 
-# Center of a pin or port shape, in database units
+# Center of a pin, port or cell box, in database units
 proc pin_center {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

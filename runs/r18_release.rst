@@ -279,6 +279,33 @@ follows.
    check_views: pass  ff_n40C_1v95: 92 arcs, largest difference 2.91 ps, at most 10 ps
    check_views: 0 differences
 
+4.1 Report excerpts
+-------------------
+
+The base's global route (R18, the same as R17) ended without overflow, as
+its congestion report gives.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            361809        165093           45.63%             0 /  0 /  0
+   met2            411971        189440           45.98%             0 /  0 /  0
+   met3            414415        146812           35.43%             0 /  0 /  0
+   met4            262559         76838           29.27%             0 /  0 /  0
+   Total          1450754        578183           39.85%             0 /  0 /  0
+
+The ECO's worst setup path in S28 is the base's own, and the ECO's routing
+and deck checks found nothing.
+
+.. code-block:: text
+
+   slack setup/func/ss_100C_1v60 | 0.13334 ns (at least 0), flush_sq_index[1] to u_store_addr_queue/g_entry[16].u_gate/u_cell/GATE
+   routing opens | 0 of 66863 signal nets open
+   routing rules | 0 violations
+   routing shorts | 0 shorts
+   drc deck | ran 236 KLayout rules
+   drc gds/wires | 0 shapes of the database are missing from the GDS
+
 5. Left over from release 1.1
 =============================
 
