@@ -226,6 +226,28 @@ clock-report: $(FLOW_BUILD)/6_final.odb flow/clock_report.tcl
 clock-report-eco1: $(ECO1_FLOW)/6_final.odb flow/clock_report.tcl
 	$(call clock_report,$(ECO1_FLOW))
 
+# Clock paths stage by stage and clock cells at the slow corner, and the
+# tree's picture
+TREE_CORNER ?= ss_100C_1v60
+
+define clock_tree
+	mkdir -p $(1)/logs
+	REPORT_CORNER=$(TREE_CORNER) ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) FLOW_BUILD=$(abspath $(1)) \
+	  THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clock_tree_report.tcl \
+	  2>&1 | tee $(1)/logs/clock_tree_$(TREE_CORNER).log
+	klayout -zz -r flow/clock_picture.py -rd layout=$(1)/6_final.def -rd lefs=$(PICTURE_LEFS) \
+	  -rd cells=$(1)/reports/clock_cells_$(TREE_CORNER).tsv -rd nets=$(1)/reports/clock_nets_$(TREE_CORNER).txt \
+	  -rd out=$(1)/reports/$(2) -rd title="$(3)"
+endef
+
+.PHONY: clock-tree clock-tree-eco1
+
+clock-tree: $(FLOW_BUILD)/6_final.odb flow/clock_tree_report.tcl flow/clock_picture.py
+	$(call clock_tree,$(FLOW_BUILD),lsq_clock_tree.png,lsq: core_clk and reg_clk trees)
+
+clock-tree-eco1: $(ECO1_FLOW)/6_final.odb flow/clock_tree_report.tcl flow/clock_picture.py
+	$(call clock_tree,$(ECO1_FLOW),lsq_eco1_clock_tree.png,lsq_eco1: core_clk and reg_clk trees)
+
 # Supply current at each met5 feed point of a sign-off run
 feed-current: scripts/feed_current.py
 	$(PYTHON) scripts/feed_current.py --signoff $(FEED_SIGNOFF)

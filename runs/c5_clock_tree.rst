@@ -1,0 +1,118 @@
+.. ==========================================================================
+.. c5_clock_tree.rst : release 1.2's clock tree read, and the new tree's trials
+.. ==========================================================================
+
+================================================================
+Runs R19, C5 to C12: the clock tree of release 1.2 and its rework
+================================================================
+
+Release 1.2's tree is the tree builder's, with its leaf nets split after it
+and its branches brought together by ``clkbuf_2`` chains at their roots.
+These runs read where its delay goes and try the tree of the
+specification's clock tree section (section 2.1) on the same placement.
+Eight threads for flow stages, four for the trials and reports.
+
+1. Release 1.2's tree
+=====================
+
+R19 is a fresh clone of commit 8208366 built by ``make final`` into an
+empty folder. Its base equals R18's: the sign-off command's power and
+timing groups on its final database (``--only power,timing``) read
++0.13641 ns of setup, +0.047842 ns of hold and 123.55 mW, R18's figures.
+The project's tree report (``flow/clock_tree_report.tcl``, ``make
+clock-tree``) read R19's final database with the flow's extraction at
+ss_100C_1v60. Every arrival below carries the SDC's 5% late derate, as
+the clock report's figures do.
+
+1.1 Clock paths
+---------------
+
+The latest ``core_clk`` register is an address bit of load entry 28. Its
+clock crosses the port's root buffer, a ``clkbuf_2`` of the balancing chain,
+four levels of the tree builder's ``clkbuf_16`` repeaters, the entry's gate,
+two levels of the entry's own tree and a leaf repair buffer:
+
+.. code-block:: text
+
+   pin                                      master     fanout  arrival   incr   slew  x,y um
+   clk_root28889/X                          clkbuf_16       2    0.479  0.434  0.329  651,18
+   gated_delay_030526/X                     clkbuf_2        1    0.853  0.340  0.102  460,586
+   clkbuf_0_clk/X                           clkbuf_16       2    1.189  0.336  0.166  461,589
+   clkbuf_1_1__f_clk/X                      clkbuf_16       6    1.634  0.439  0.266  515,695
+   delaybuf_9_core_clk/X                    clkbuf_16       6    2.223  0.578  0.383  530,777
+   clkbuf_leaf_13_clk/X                     clkbuf_16       3    2.627  0.384  0.078  722,763
+   u_load_queue/delaybuf_0_core_clk/X       clkbuf_16       2    2.869  0.242  0.072  732,763
+   u_load_queue/g_entry[28].u_gate/u_cell/GCLK  sdlclkp_4   1    3.198  0.328  0.092  756,779
+   clkbuf_0_u_load_queue/g_entry[28].entry_clk/X  clkbuf_16 9    3.664  0.466  0.360  755,774
+   clkbuf_3_6_0_u_load_queue/g_entry[28].entry_clk/X  clkbuf_16  8  4.221  0.516  0.253  983,687
+   clkleaf_114030031/X                      clkbuf_4        2    4.597  0.347  0.083  859,793
+   u_load_queue/g_entry[28].addr_q[13]$_DFF_P_/CLK  sdfxtp_1     4.597  0.000  0.083  841,790
+
+The register nearest the mean (4.035 ns over 7,582 ``core_clk``
+registers), in load entry 23, has the same path to ``clkbuf_0_clk`` and
+then ``clkbuf_1_0__f_clk`` (0.607 ns, fanout 9, 0.496 ns of slew), one
+repeater, the entry's gate at 2.548 ns, the entry's two levels and a leaf
+(4.035 ns). The worst setup path of R18 ends at the enable of store entry
+16's gate (slack +0.138 ns). Its capture clock reaches the gate's clock pin
+at 2.537 ns, 1.5 ns before the mean register, through the same trunk, a
+``delaybuf`` and a ``clkbuf_leaf``.
+
+Each ``clkbuf_16`` level costs 0.24 to 0.61 ns. The chain's ``clkbuf_2``
+(0.340 ns) stands ahead of all of ``core_clk``'s flops, and 14 such
+buffers in series ahead of ``reg_clk``'s.
+
+1.2 Clock cells
+---------------
+
+The clock cells by kind are given in the following table. A level is the
+count of clock nets from the port, so a cell takes the level of its input
+net, and the gates count as one level.
+
+.. table:: Clock cells of R19 by kind
+
+   ==================  ========================  =======  ==================
+   Kind                Master                    Cells    Levels
+   ==================  ========================  =======  ==================
+   port root           ``clkbuf_16``             2        1
+   balancing chain     ``clkbuf_2``              15       2 (clk), 2 to 15
+                                                          (reg_clk)
+   tree builder        ``clkbuf_16``             1,099    2 to 10, 16 to 18
+   entry clock gate    ``sdlclkp_4``             72       6 (36), 7 (23),
+                                                          8 (13)
+   leaf repair         ``clkbuf_4``, ``_8``      1,635    8 to 11, 19
+   port skew           ``clkbuf_4``, ``_8``      14       9
+   SRAM buffer         ``clkbuf_8``              12       7, 8
+   ==================  ========================  =======  ==================
+
+1.3 Power
+---------
+
+The sign-off command's power check on R19's final database, on the
+workload's activity at tt_025C_1v80, reads the groups given in the
+following table.
+
+.. table:: Power of R19 by group
+
+   ==============  =========
+   Group           Power
+   ==============  =========
+   clock           17.04 mW
+   sequential      18.73 mW
+   combinational   39.42 mW
+   macro           48.36 mW
+   total           123.55 mW
+   ==============  =========
+
+The clock group is 14% of the total for 2,849 clock cells and their wire.
+
+1.4 The picture
+---------------
+
+``runs/r19_clock_tree.png`` shows the tree of R19 by level. The trunk leaves
+the pins at x = 645 um northward to ``clkbuf_0_clk`` at (461, 589) um, and
+both halves of the tree lie over the west half of the L, where the
+registers are. The east arm holds only the drain's registers and four of the
+SRAMs, which one green level-6 net reaches.
+
+.. image:: r19_clock_tree.png
+   :width: 100%
