@@ -199,11 +199,11 @@ proc clock_root {iterm} {
 # Registers that capture a data input port or launch to an output port,
 # found through the combinational cells; the search stops at SRAMs and
 # clock gates
-proc port_registers {} {
+proc port_registers {{directions {INPUT OUTPUT}}} {
   global sram_master
   set block [ord::get_db_block]
   set found [dict create]
-  foreach direction {INPUT OUTPUT} {
+  foreach direction $directions {
     set seen [dict create]
     set front {}
     foreach bterm [$block getBTerms] {

@@ -377,13 +377,14 @@ report_branches tree
 # From the leaves up, the children of each node are matched to the latest
 # of them, each taking the smallest size whose latency (from its input to
 # the middle of its registers' range) does not pass that of the latest child
-# at full size. A gate's inverter stands for the gate. Every size is timed
+# at full size. Every size is timed
 # for a whole level at once, since a new size leaves its nets without
 # parasitics until they are estimated again. The slew limits bound how far a
 # cell can be slowed, and only the leaves drive register pins.
 set families [dict create \
   clkinv {clkinv_16 clkinv_8 clkinv_4 clkinv_2 clkinv_1} \
-  clkbuf {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1}]
+  clkbuf {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1} \
+  sdlclkp {sdlclkp_4 sdlclkp_2 sdlclkp_1}]
 set inner_slew 0.50
 set leaf_slew  0.20
 
@@ -403,8 +404,9 @@ proc family_of {inst} {
 
 proc set_size {inst step} {
   global families
-  set step [expr {min($step, 4)}]
-  set cell [lindex [dict get $families [family_of $inst]] $step]
+  set sizes [dict get $families [family_of $inst]]
+  set step [expr {min($step, [llength $sizes] - 1)}]
+  set cell [lindex $sizes $step]
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */sky130_fd_sc_hd__$cell] 0]
   dict set ::size_step $inst $step
 }
@@ -449,10 +451,10 @@ proc latency {inst} {
   return [expr {$middle - [pin_arrival $inst [input_iterm $inst]]}]
 }
 
-# Sizable cells standing for a child: itself, or a gate's inverters, which
-# step down together
+# Sizable cells standing for a child. A clock gate is sized itself, since
+# its inverter carries the whole entry and has no room to slow down.
 proc handles_of {child} {
-  return [expr {[clock_gate_cell $child] ? [children $child] : [list $child]}]
+  return [list $child]
 }
 
 proc balance_level {parents slew_limit} {
@@ -520,61 +522,8 @@ balance_level [tier_cells core_district reg_district] $inner_slew
 for {set index 0} {$index < $upper_levels} {incr index} {
   balance_level [tier_cells core_upper$index] $inner_slew
 }
+balance_level [tier_cells clk_root] $inner_slew
 report_branches core_balanced
-
-proc arrival_range {inst} {
-  set arrivals [lmap pin [collect_sinks $inst] { get_property $pin arrival_max_rise }]
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
-set latest [expr {max([lindex [branch_figures gated] 3], [lindex [branch_figures ungated] 3])}]
-
-# Port budgets count from the mean register arrival, so a leaf whose port
-# registers come more than port_early before that mean is sized down toward
-# it, within the leaf slew limit and without passing the latest register
-set port_early 0.10
-set port_pins [dict create]
-foreach inst [port_registers] {
-  set driver [[[$inst findITerm CLK] getNet] getName]
-  if {[lindex [clock_root [$inst findITerm CLK]] 0] ne "clk"} continue
-  dict lappend port_pins [$block findInst $driver] [get_pins [$inst getName]/CLK]
-}
-set mean [expr {([branch_mean ungated] * [llength [dict get $branch_pins ungated]] \
-  + [branch_mean gated] * [llength [dict get $branch_pins gated]]) \
-  / ([llength [dict get $branch_pins ungated]] + [llength [dict get $branch_pins gated]])}]
-set floor [expr {$mean - $port_early}]
-
-proc port_first {leaf} {
-  return [tcl::mathfunc::min {*}[lmap pin [dict get $::port_pins $leaf] { get_property $pin arrival_max_rise }]]
-}
-
-set early {}
-dict for {leaf pins} $port_pins {
-  if {[port_first $leaf] < $floor} { lappend early $leaf [size_step $leaf] }
-}
-set timed [dict create]
-for {set step 0} {$step < 5} {incr step} {
-  foreach {leaf first} $early { set_size $leaf [expr {$first + $step}] }
-  estimate_parasitics -placement
-  foreach {leaf first} $early {
-    dict set timed $leaf $step [list [port_first $leaf] [lindex [arrival_range $leaf] 1] [output_slew $leaf]]
-  }
-}
-foreach {leaf first} $early {
-  set best 0
-  for {set step 1} {$step < 5} {incr step} {
-    lassign [dict get $timed $leaf $step] least greatest slew
-    if {$slew > $leaf_slew || $greatest > $latest} break
-    set best $step
-    if {$least >= $floor} break
-  }
-  set_size $leaf [expr {$first + $best}]
-}
-estimate_parasitics -placement
-set arrivals [concat {*}[lmap {leaf pins} $port_pins { lmap pin $pins { get_property $pin arrival_max_rise } }]]
-puts [format "cts: %d port registers on %d leaves, %d sized toward %.3f ns, now %.3f to %.3f ns" \
-  [llength $arrivals] [dict size $port_pins] [expr {[llength $early] / 2}] $floor \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # The register tree's single chain from its root to its region is slowed
 # from the top, each cell taking the smallest size that keeps the mean of
@@ -600,6 +549,50 @@ foreach inst $chain {
   estimate_parasitics -placement
 }
 report_branches balanced
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Input budgets count from the mean register arrival, so an input register
+# or SRAM clock pin that comes more than port_early before that mean loses
+# the difference. Such pins of one leaf move behind one clkbuf at their
+# centroid, which delays them by about 0.25 ns and keeps the inversion count.
+set port_early 0.10
+set mean [expr {([branch_mean ungated] * [llength [dict get $branch_pins ungated]] \
+  + [branch_mean gated] * [llength [dict get $branch_pins gated]]) \
+  / ([llength [dict get $branch_pins ungated]] + [llength [dict get $branch_pins gated]])}]
+set input_pins {}
+foreach inst [port_registers INPUT] {
+  if {[lindex [clock_root [$inst findITerm CLK]] 0] eq "clk"} { lappend input_pins [$inst findITerm CLK] }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { lappend input_pins [$inst findITerm clk0] [$inst findITerm clk1] }
+}
+set early [dict create]
+foreach iterm $input_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[get_property $pin arrival_max_rise] < $mean - $port_early} {
+    dict lappend early [[$iterm getNet] getName] $iterm
+  }
+}
+set port_buffers 0
+dict for {net iterms} $early {
+  set points [lmap iterm $iterms { list $iterm {*}[iterm_point $iterm] 0 }]
+  lassign [clear_point {*}[centroid $points]] x y
+  insert_buffer -load_pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
+    -buffer_cell sky130_fd_sc_hd__[expr {[llength $iterms] > 8 ? "clkbuf_8" : "clkbuf_4"}] \
+    -buffer_name port_skew_$port_buffers -net_name port_skew_$port_buffers -location [list $x $y]
+  incr port_buffers
+}
+global_connect
+estimate_parasitics -placement
+set arrivals [lmap iterm $input_pins {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}]
+puts [format "cts: %d input registers and SRAM clock pins, %d leaf nets delayed, now %.3f to %.3f ns for a mean of %.3f ns" \
+  [llength $input_pins] $port_buffers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+report_branches ports
 
 # ------------------------------------------------------------------------------
 # Repair
