@@ -15,7 +15,9 @@ DR-15 to DR-19 come from a second review of the fixed plan. DR-20 to DR-22
 are counterexamples that the protocol models found in the interface
 specification as first written (protocol models, section
 "Counterexamples"). DR-23 gives the failing cases of the error log of
-release 1.1, which release 1.2 changes. The fixes are in the interface
+release 1.1, which release 1.2 changes. DR-24 to DR-37 come from the review
+of the clock tree plan of release 1.3 (specification, "Clock tree"), made
+from the requirements and the plan alone before the tree was built. The fixes are in the interface
 specification and the design specification, cited below by section title.
 
 The findings are given in the following table.
@@ -238,3 +240,117 @@ The findings are given in the following table.
        ECO on the signed-off block (interface, "Error counts and log").
      - ``bench: registers`` (with the ``error_log`` cases), ``sign-off:
        lsq_eco1, equiv``
+   * - DR-24
+     - The plan put a gate's clock pin 0.6 ns before its registers, the
+       gate's output. The pin lies a gate, a gate inverter and a leaf
+       (0.47 + 0.40 + 0.26 ns) ahead, so an enable gains about 0.4 ns over
+       release 1.2, not 0.9 ns.
+     - high
+     - The plan gives about 1.1 ns and no gain is claimed for the setup
+       margin (specification, "Clock gates").
+     - ``sign-off: timing`` (R20), ``make clock-tree`` (capture clock of the
+       worst path)
+   * - DR-25
+     - Leaves sized down to 0.22 ns of slew at ss_100C_1v60 on the
+       placement estimate read 0.15 to 0.17 ns at tt_025C_1v80 once routed
+       wire (10 to 23% more slew) is added, over the 0.15 ns limit.
+     - high
+     - The tree is timed with met3 as global routing scales it, and leaves
+       are sized down only within 0.20 ns at ss_100C_1v60. Gated leaves stop
+       at ``clkinv_8`` (specification, "Leaves").
+     - ``make clock-report`` at tt_025C_1v80 (R20)
+   * - DR-26
+     - The +0.160 ns setup claim had no derivation. At the plan's window a
+       path between registers at the two ends loses 0.79 ns, a port path
+       0.15 ns of derate on its launch clock, and a path between the two
+       trees 0.31 ns, since they share no cell.
+     - high
+     - The plan no longer predicts the margin. It is measured on the final
+       databases, and the target stays open where it misses.
+     - ``sign-off: timing`` (R20, both levels)
+   * - DR-27
+     - The port budgets count from the mean, and a capture register at the
+       early end of the window loses 0.34 ns of an input budget, while
+       nothing bounds where port registers land.
+     - high
+     - Input registers and SRAM clock pins that arrive over 0.10 ns before
+       the mean move behind a port buffer on their leaf (specification,
+       "Balance"). Port skew stays a sign-off item with its 0.5 ns limit.
+     - ``sign-off: timing`` (port skew), ``make clock-report`` (R20)
+   * - DR-28
+     - The root drives two top inverters 1.25 mm away, about 0.5 pF, over
+       the plan's own 300 fF and 1.3 mm limits for upper levels.
+     - medium
+     - The plan states the root's load and slew (0.46 ns, 0.51 ns) as an
+       exception to the upper limits. The root drives no register pin.
+     - ``make clock-tree`` (R20)
+   * - DR-29
+     - Gate inverters carry 0.2 to 0.7 pF with no limit and can exceed the
+       inner slew limit.
+     - medium
+     - The plan states the load and the slew (up to 0.8 ns). Splitting an
+       entry over two gate inverters was tried and made the gate itself
+       0.15 to 0.6 ns slower (run C6).
+     - runs C6 and C9, ``make clock-tree`` (R20)
+   * - DR-30
+     - Paths between subtrees that part high in the tree need up to 0.84 ns
+       of hold at ss_100C_1v60, and the plan gave no estimate of hold
+       buffers against the 8% share.
+     - medium
+     - Hold is repaired at both signed-off corners by the clock stage and
+       later stages, and the share is checked.
+     - ``sign-off: timing`` (hold, both corners and modes), ``make
+       check-hold-share`` (R20)
+   * - DR-31
+     - No skew between the ``clk`` and ``reg_clk`` pins is specified or
+       modelled, and every path between the domains sees both trees whole.
+     - medium
+     - The integration specification asks for aligned rising edges and
+       gives the block's hold margin between the domains (integration,
+       "Clocks").
+     - not checked by sign-off; the margin is read from R20's timing
+   * - DR-32
+     - The plan counted 17 met4 tracks at 0.69 um between straps. The met4
+       pitch is 0.92 um, which leaves 13.
+     - low
+     - Corrected (specification, "Trunk").
+     - global route overflow (R20)
+   * - DR-33
+     - The insertion table did not add up (2.91 ns, not 2.97 ns), and the
+       gated branch was later by structure, not balanced by it.
+     - low
+     - The table gives each level's median from run C14 and says that the
+       medians do not add up to one path, and the plan states that the
+       gated side is the slower (specification, "Balance").
+     - run C14
+   * - DR-34
+     - The trunk is unshielded, and the plan's reason was backwards: a slow
+       edge is moved more by a coupled bump, not less.
+     - low
+     - The reason is corrected, and coupling on the trunk is listed as an
+       unchecked risk, since sign-off has no crosstalk analysis.
+     - not checked
+   * - DR-35
+     - "Mean register arrival" was undefined, and the port budgets and the
+       ``reg_clk`` chain both count from it.
+     - medium
+     - The mean is the SDC's, over every ``core_clk`` register at each
+       corner with the SRAM pins left out (specification, "Balance").
+     - ``sign-off: sdc`` (R20)
+   * - DR-36
+     - The wire factor was undefined for two pins, a point inside a macro
+       body was not covered, and the 5 um offset of the ``reg_clk`` chain is
+       narrower than a ``clkinv_16``.
+     - low
+     - The factor is 1 up to three pins with the driver counted, the keepout
+       includes the macro body, and the legalizer places the chain
+       (specification, "Clock tree").
+     - ``make clock-tree`` (R20)
+   * - DR-37
+     - The balancing order, its scope and the sizing of the gates were
+       open, so two engineers would build different trees.
+     - low
+     - The plan gives the build and the balance as ordered steps, and the
+       gates are sized with the other cells (specification, "Clock tree",
+       "Balance").
+     - ``flow/cts.tcl``, run R20

@@ -95,6 +95,194 @@ The modes are ``func`` (``test_mode`` = 0, ``scan_enable`` = 0) and
 signed off at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, with
 5% OCV, 0.38 ns setup uncertainty and 50 ps hold uncertainty.
 
+2.1 Clock tree
+--------------
+
+The clock trees are built by the flow's own clock stage, not by the tree
+builder. Every clock cell is a ``clkinv`` inverter except the entry clock
+gates. At ss_100C_1v60 a ``clkinv_16`` (38 fF of input) costs about 0.10 ns
+plus 0.67 ps per fF of load, against 0.26 ns plus 1.1 ps per fF for a
+``clkbuf_16``. Every register sees an even number of inverters from its
+port. The levels of ``core_clk`` are given in the following table.
+
+.. table:: Levels of the core_clk tree
+
+   ==============  ==================  ====================  ===============================
+   Level           Cell at full size   Drives                Placed at
+   ==============  ==================  ====================  ===============================
+   root            ``clkinv_16``       top inverters         12 um north of the ``clk`` pin
+   upper           ``clkinv_16``       2 to 4 nodes, 300 fF  centroid of the nodes below
+   district        ``clkinv_16``       1 to 4 regions,       centroid
+                                       200 fF
+   region          ``clkinv_16``       1 to 6 mid nodes,     centroid
+                                       200 fF
+   mid             ``clkinv_16``       1 to 6 leaves,        centroid
+                                       200 fF
+   leaf            ``clkinv_16``,      at most 24 pins,      centroid of its pins
+                   ``_8`` or ``_4``    90 fF
+   clock gate      ``sdlclkp_4``       its gate inverter     6 um west of the gate inverter
+   gate inverter   ``clkinv_16``       the entry's leaves    centroid of the entry's leaves
+   ==============  ==================  ====================  ===============================
+
+The stage builds the tree in the following order.
+
+#. The sinks are found by query on the two clock nets: register clock pins,
+   the 72 entry clock gates and the 12 SRAM clock pins. Any other pin on a
+   clock net stops the stage.
+#. Each gate's registers are cut into leaves, and one gate inverter at the
+   centroid of those leaves drives them. The gate moves 6 um west of it.
+#. The ungated registers and the SRAM clock pins are cut into leaves, then
+   mid, region and district levels.
+#. The districts and the gates are cut into upper levels until two nodes
+   remain where that leaves the count of inverters even, otherwise one. The
+   root drives them.
+#. ``reg_clk``'s tree is built (below), and the cells are legalized.
+#. The tree is sized to balance, and early input registers get port
+   buffers (below). The SDC is then read again, since the port budgets count
+   from the mean register arrival.
+
+A group is cut by recursive bisection at the median of its longer side and
+is closed when it holds at most the level's count and its load, pins plus
+wire, is within the level's limit. The wire is the half perimeter of the
+group and its driver, scaled by 1 + 0.091 (n - 3)^0.806 for n pins with the
+driver counted and by 1 for three pins or fewer, at 0.26 fF per um. That is
+met3 as global routing scales it at ss_100C_1v60 (0.215 fF per um times
+1.20), and the clock nets are timed with the same wire during the stage. A
+macro with a 10 um margin, body included, and the notch keep cells out, and
+a point inside one moves to its nearest outside edge.
+
+Trunk
+~~~~~
+
+At 24 entries there are five upper levels, and the root drives two top
+inverters 1.36 mm from the pin, one for each arm of the L. The root's net
+is the heaviest of the tree (about 0.5 pF, 0.46 ns and 0.51 ns of output
+slew at ss_100C_1v60), and upper segments run 0.3 to 1.3 mm.
+
+Clock nets are routed on met3 (horizontal) and met4 (vertical), since every
+signal net is limited to met1 to met4. The met4 power straps (1.60 um every
+13.57 um) leave 11.97 um channels, 13 tracks at the 0.92 um met4 pitch,
+which the clock shares with the signal nets. The nets keep the default
+width and spacing, because a non-default rule on the clock nets stopped
+later repair and global routing in the flow (ODB-0445, GRT-0183). The trunk
+is therefore not shielded. A coupled bump moves a slow edge more than a fast
+one, and no crosstalk analysis is part of sign-off, so coupling on the
+trunk is an unchecked risk.
+
+Clock gates
+~~~~~~~~~~~
+
+Each of the 72 entry clock gates (48 load entries, 24 store entries) drives
+one ``clkinv_16`` at the centroid of that entry's leaves, and sits 6 um west
+of it. Between a gate and its registers there are the gate inverter, one
+leaf inverter and their wires, nothing else. An entry's registers (65 in a
+load entry, 45 in a store entry) spread over up to 500 um of the placement,
+so the gate inverter carries 5 to 16 leaves and 0.2 to 0.7 pF, with up to
+0.8 ns of output slew at ss_100C_1v60. The gate's own load stays near
+45 fF. The gate's clock pin, which times its enable, arrives about 1.1 ns
+before the entry's registers, against 1.5 ns in release 1.2.
+
+Leaves
+~~~~~~
+
+Leaves hold at most 24 register or SRAM clock pins within 90 fF. Ungated
+leaves average 11 pins, and gated ones 6, because an entry's registers are
+scattered. A leaf is sized by its load (over 45 fF ``clkinv_16``, over
+20 fF ``clkinv_8``, else ``clkinv_4``). Gated leaves stop at ``clkinv_8``
+to keep the gate inverter's load down. Balancing may size a leaf down only
+while its output slew stays within 0.20 ns at ss_100C_1v60, about 0.13 ns
+at tt_025C_1v80 against the 0.15 ns limit on register clock pins.
+
+Balance
+~~~~~~~
+
+Below the upper levels an ungated register has four inverters (district,
+region, mid, leaf) and a gated one the gate, its inverter and a leaf, the
+gate with its 45 fF load (0.47 ns) standing for two inverters. The gated
+side is still the slower by 0.2 to 0.5 ns, because the gate inverters carry
+whole entries. The SRAM clock pins are leaf pins of the ungated branch.
+
+The rest is taken out by sizing alone, without delay cells. Level by level
+from the leaves up to the root's children, the children of every node with
+more than one are matched to the latest of them. Each child takes the
+smallest size of its series (``clkinv`` 16, 8, 4, 2, 1, ``sdlclkp`` 4, 2, 1)
+whose latency, from its input to the middle of its registers' range, does
+not pass that of the latest child at full size, with its output slew within
+0.50 ns (0.20 ns at the leaves). Each level is timed once per size for all
+its cells together.
+
+Input budgets count from the mean register arrival, so an input register
+(one whose data input a port reaches through logic) or an SRAM clock pin
+that arrives more than 0.10 ns before the mean loses the difference. The
+stage moves such pins of one leaf behind one ``clkbuf_4`` (``clkbuf_8`` for
+over eight pins) at their centroid, which delays them by about 0.25 ns and
+keeps the count of inverters. These port buffers are the only clock cells
+that are not inverters or gates.
+
+The mean register arrival is that of the SDC, the clock arrival of the
+register nearest the mean over every ``core_clk`` register at each corner,
+both branches together and the SRAM pins left out. The port budgets of
+section 8.4 count from it.
+
+reg_clk and scan shift
+~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_clk`` has its own root inverter 12 um north of its pin (x = 651 um)
+and the same count of inverters as ``core_clk``. Its 176 registers get
+leaves, mid nodes, one region and one district as the ungated branch does.
+Above the district a chain of single inverters follows ``core_clk``'s upper
+levels, each placed 5 um east of the ``core_clk`` inverter of the same level
+on the path to the ``core_clk`` district nearest the register file (the
+legalizer then moves it to the next free sites). The chain is sized down
+from the top until the mean of its registers reaches that of ``core_clk``,
+within 0.45 ns of slew. The two pins must be driven with their rising edges
+aligned (integration, section "Clocks"), since the trees share no cell and
+every path between the domains sees the whole insertion delay of both under
+the 5% derate.
+
+In scan shift both pins carry ``scan_clk`` and the same trees serve. The
+gates are held open by ``scan_enable`` on their ``SCE`` pins, and the
+clock-to-output arc is the same, so shift paths see the same insertion as in
+``func``.
+
+Expected insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The expected arrival at ss_100C_1v60, with the SDC's 5% late derate, from
+the library and the estimated wire of the sized tree (run C14, placement
+parasitics with the scaled clock wire), is given stage by stage in the
+following table. Each delay is the median of its level.
+
+.. table:: Expected core_clk arrival at ss_100C_1v60
+
+   ================================  ================  =============
+   Stage                             Median delay      Arrival
+   ================================  ================  =============
+   port driver                       0.16 ns           0.16 ns
+   root                              0.46 ns           0.62 ns
+   upper levels 4 to 0               0.46, 0.33,       about 2.2 ns
+                                     0.28, 0.27,
+                                     0.24 ns
+   ungated: district, region, mid,   0.33, 0.22,       about 3.1 to
+   leaf                              0.16, 0.14 ns     3.4 ns
+   gated: gate, gate inverter, leaf  0.47, 0.40,       about 3.3 to
+                                     0.27 ns           3.5 ns
+   ================================  ================  =============
+
+The medians do not add up to one path, since sizing slows the early
+subtrees at different levels. C14 read means of 3.35 ns (ungated) and
+3.44 ns (gated) and a spread of 3.04 to 3.89 ns over all ``core_clk``
+registers, against 4.06 and 4.02 ns and 3.54 to 4.60 ns in release 1.2. The
+target of 3.2 ns mean is therefore not expected from this tree, and the
+0.6 ns spread only with the gates sized as well. The whole late path from
+the port is derated, and the early one below the common point, so the 5%
+derate costs about 0.05 x (3.4 + 3.4 - 2 x 0.6) = 0.28 ns on a path whose
+registers part at the root, and less lower down. The gate enables gain
+about 0.4 ns against release 1.2, the ports lose what their registers' offset
+from the mean takes, and the setup margin is measured, not predicted.
+Hold between subtrees that part high in the tree needs hold buffers at both
+signed-off hold corners, which the clock stage's hold repair places.
+
 3. Units
 ========
 

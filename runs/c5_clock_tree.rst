@@ -116,3 +116,68 @@ SRAMs, which one green level-6 net reaches.
 
 .. image:: r19_clock_tree.png
    :width: 100%
+
+2. Trials of the new tree
+=========================
+
+The trials ran the clock stage of ``flow/cts.tcl`` as it stood on a copy of
+R19's placed database, up to the end of the balance, and read the
+``cts:`` lines of the stage. Each figure is the clock stage's own placement
+estimate at ss_100C_1v60 with the 5% late derate. The global-route runs
+took the stage into the flow's build folder and through ``make
+global-route``. What each trial changed and what it read are given in the
+following table.
+
+.. table:: Clock tree trials
+
+   =====  ==================================================  ===============  ===============  ==================
+   Run    Change                                              Mean ungated /   All core_clk     Outcome
+                                                              gated            registers
+   =====  ==================================================  ===============  ===============  ==================
+   C5     inverter tree, siblings matched on their mean       3.188 / 3.272    2.962 to 3.723   kept the tree
+          latency, platform met3 wire
+   C6     two gate inverters for a gate over 0.2 pF, root     3.106 to 5.359   n/a              stopped at the
+          inverter driving two top inverters                  (gated, before                    tree
+                                                              balance)
+   C7     one gate inverter, siblings centred on the middle   2.934 / 3.037    2.588 to 3.423   kept
+          of their range
+   C8     C7 with a top-down lift to within 0.55 ns of the    3.048 / 3.133    2.846 to 3.382   taken to G9
+          latest register
+   C9     wire scaled as global routing scales met3 (G9),     3.450 / 3.561    3.024 to 3.891   dropped
+          gate inverters split over 0.35 pF, upper groups
+          of six within 0.4 pF
+   C10    C9 with upper groups of four within 0.3 pF          3.414 / 3.510    2.952 to 3.939   dropped
+   C11    C10 with one gate inverter and port leaves sized    3.416 / 3.503    2.867 to 3.947   taken to G10
+          toward the mean
+   C12    gated leaves held to ``clkinv_8``                   3.386 (gated,    n/a              stopped at the
+                                                              before balance)                   tree, kept
+   C13    C12 with 0.50 ns inner slew limit and the lift      3.553 / 3.644    3.033 to 3.892   dropped
+   C14    C13 without the lift                                3.346 / 3.435    3.038 to 3.892   best by insertion
+   C15    C14 with six ungated levels below the upper ones    3.560 / 3.427    2.912 to 4.287   dropped
+   =====  ==================================================  ===============  ===============  ==================
+
+C8 looked within the targets on the platform's met3 wire. Through global
+route (G9) the same tree read a mean of 3.29 ns and 2.95 to 3.75 ns on
+global-route parasitics, because every level came out 0.01 to 0.03 ns
+slower than the placement estimate (0.03 ns on the top level, 0.02 ns on
+the gate inverters, 0.02 ns on the leaves). From C9 on, the stage times
+the tree with met3 scaled as global routing scales it at the slow corner,
+and the leaf groups use the same wire, so that the trials read what the
+routed tree will be.
+
+The lift of C8 raised the early subtrees toward the latest register, which
+cut the spread on the light wire but raised the means by 0.1 ns, and on
+the scaled wire (C9, C13) it lowered the earliest register as well, since
+sizing a cell down unloads its parent and speeds its siblings. Two gate
+inverters per entry (C6, C9) made the gate drive two inverters apart, and
+the gate took 0.6 to 1.1 ns in place of 0.47 ns. Six ungated levels (C15)
+made the ungated side later than the gated one by as much as the four
+levels had made it earlier.
+
+After C14, the registers of each gate's subtree lie within 0.19 ns of each
+other (0.09 ns at the median), and the spread comes from subtrees that part
+higher up. Under the upper levels the gated subtrees reach their registers
+0.2 to 0.5 ns later than the districts beside them, and a gate inverter
+that carries a whole entry has no room to slow down within its slew limit,
+so the early gates stay early. The two top inverters were also left
+unmatched (3.04 to 3.75 ns under one, 3.26 to 3.89 ns under the other).
