@@ -190,8 +190,10 @@ leaves average 11 pins, and gated ones 6, because an entry's registers are
 scattered. A leaf is sized by its load (over 45 fF ``clkinv_16``, over
 20 fF ``clkinv_8``, else ``clkinv_4``). Gated leaves stop at ``clkinv_8``
 to keep the gate inverter's load down. Balancing may size a leaf down only
-while its output slew stays within 0.20 ns at ss_100C_1v60, about 0.13 ns
-at tt_025C_1v80 against the 0.15 ns limit on register clock pins.
+while its output slew stays within 0.18 ns at ss_100C_1v60 on the
+placement estimate. On run R20's global routes a leaf at 0.20 ns read up
+to 0.16 ns at tt_025C_1v80, against the 0.15 ns limit on register clock
+pins, which sign-off reads on the extracted layout.
 
 Balance
 ~~~~~~~
@@ -208,14 +210,14 @@ more than one are matched to the latest of them. Each child takes the
 smallest size of its series (``clkinv`` 16, 8, 4, 2, 1, ``sdlclkp`` 4, 2, 1)
 whose latency, from its input to the middle of its registers' range, does
 not pass that of the latest child at full size, with its output slew within
-0.50 ns (0.20 ns at the leaves). Each level is timed once per size for all
+0.50 ns (0.18 ns at the leaves). Each level is timed once per size for all
 its cells together.
 
 Input budgets count from the mean register arrival, so an input register
 (one whose data input a port reaches through logic) or an SRAM clock pin
 that arrives more than 0.10 ns before the mean loses the difference. The
 stage moves such pins of one leaf behind one ``clkbuf_4`` (``clkbuf_8`` for
-over eight pins) at their centroid, which delays them by about 0.25 ns and
+over four pins) at their centroid, which delays them by about 0.25 ns and
 keeps the count of inverters. These port buffers are the only clock cells
 that are not inverters or gates.
 

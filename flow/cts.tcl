@@ -386,7 +386,7 @@ set families [dict create \
   clkbuf {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1} \
   sdlclkp {sdlclkp_4 sdlclkp_2 sdlclkp_1}]
 set inner_slew 0.50
-set leaf_slew  0.20
+set leaf_slew  0.18
 
 proc pin_arrival {inst iterm} {
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -581,7 +581,7 @@ dict for {net iterms} $early {
   set points [lmap iterm $iterms { list $iterm {*}[iterm_point $iterm] 0 }]
   lassign [clear_point {*}[centroid $points]] x y
   insert_buffer -load_pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
-    -buffer_cell sky130_fd_sc_hd__[expr {[llength $iterms] > 8 ? "clkbuf_8" : "clkbuf_4"}] \
+    -buffer_cell sky130_fd_sc_hd__[expr {[llength $iterms] > 4 ? "clkbuf_8" : "clkbuf_4"}] \
     -buffer_name port_skew_$port_buffers -net_name port_skew_$port_buffers -location [list $x $y]
   incr port_buffers
 }
