@@ -273,8 +273,8 @@ The findings are given in the following table.
        early end of the window loses 0.34 ns of an input budget, while
        nothing bounds where port registers land.
      - high
-     - Input registers and SRAM clock pins that arrive over 0.10 ns before
-       the mean move behind a port buffer on their leaf (specification,
+     - Input registers and SRAM clock pins that arrive before the mean move
+       behind a port buffer on their leaf (specification,
        "Balance"). Port skew stays a sign-off item with its 0.5 ns limit.
      - ``sign-off: timing`` (port skew), ``make clock-report`` (R20)
    * - DR-28

@@ -215,7 +215,8 @@ its cells together.
 
 Input budgets count from the mean register arrival, so an input register
 (one whose data input a port reaches through logic) or an SRAM clock pin
-that arrives more than 0.10 ns before the mean loses the difference. The
+that arrives before the mean loses the difference, on top of the derate on
+both clock paths. The
 stage moves such pins of one leaf behind one ``clkbuf_4`` (``clkbuf_8`` for
 over four pins) at their centroid, which delays them by about 0.25 ns and
 keeps the count of inverters. These port buffers are the only clock cells

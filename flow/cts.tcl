@@ -555,10 +555,11 @@ report_branches balanced
 # ------------------------------------------------------------------------------
 
 # Input budgets count from the mean register arrival, so an input register
-# or SRAM clock pin that comes more than port_early before that mean loses
-# the difference. Such pins of one leaf move behind one clkbuf at their
-# centroid, which delays them by about 0.25 ns and keeps the inversion count.
-set port_early 0.10
+# or SRAM clock pin that comes before that mean loses the difference, on top
+# of the derate on both clock paths. Such pins of one leaf move behind one
+# clkbuf at their centroid, which delays them by about 0.25 ns and keeps the
+# inversion count.
+set port_early 0.0
 set mean [expr {([branch_mean ungated] * [llength [dict get $branch_pins ungated]] \
   + [branch_mean gated] * [llength [dict get $branch_pins gated]]) \
   / ([llength [dict get $branch_pins ungated]] + [llength [dict get $branch_pins gated]])}]
