@@ -146,13 +146,15 @@ proc new_buffer {cell name x y} {
 }
 
 # The driver's output net is created, or emptied of its loads, and takes
-# the given input pins
+# the given input pins. A net must not share its cell's name, since a
+# reader of SPEF takes the net's node NAME:N for a pin of that cell (run
+# R21 lost the parasitics of 1,301 clock nets so).
 proc drive {driver loads} {
   global block
   set output [output_iterm $driver]
   set net [$output getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$driver getName]]
+    set net [odb::dbNet_create $block [$driver getName]_net]
     $output connect $net
   }
   $net setSigType CLOCK
