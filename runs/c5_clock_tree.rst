@@ -2,9 +2,9 @@
 .. c5_clock_tree.rst : release 1.2's clock tree read, and the new tree's trials
 .. ==========================================================================
 
-================================================================
-Runs R19, C5 to C12: the clock tree of release 1.2 and its rework
-================================================================
+=====================================================================
+Runs R19 to R23: the clock tree of release 1.2 and release 1.3's tree
+=====================================================================
 
 Release 1.2's tree is the tree builder's, with its leaf nets split after it
 and its branches brought together by ``clkbuf_2`` chains at their roots.
@@ -154,6 +154,8 @@ following table.
    C13    C12 with 0.50 ns inner slew limit and the lift      3.553 / 3.644    3.033 to 3.892   dropped
    C14    C13 without the lift                                3.346 / 3.435    3.038 to 3.892   best by insertion
    C15    C14 with six ungated levels below the upper ones    3.560 / 3.427    2.912 to 4.287   dropped
+   C16    C14 with the gates sized and the two top            3.423 / 3.515    3.206 to 3.889   taken to R20
+          inverters matched
    =====  ==================================================  ===============  ===============  ==================
 
 C8 looked within the targets on the platform's met3 wire. Through global
@@ -181,3 +183,86 @@ higher up. Under the upper levels the gated subtrees reach their registers
 that carries a whole entry has no room to slow down within its slew limit,
 so the early gates stay early. The two top inverters were also left
 unmatched (3.04 to 3.75 ns under one, 3.26 to 3.89 ns under the other).
+C16 sizes each gate in its series (``sdlclkp`` 4, 2, 1) in place of its
+inverter and matches the root's two children, which took the spread from
+0.85 to 0.68 ns for 0.08 ns more mean insertion.
+
+3. Run R20, stopped after global route
+======================================
+
+R20 was a release run of commit f748128 (C16 with the port buffers), a
+fresh clone built by ``make -j2 signoff SIGNOFF_FLAGS=--record``. It was
+stopped in detailed routing, because global route ended at -0.538 ns of
+setup and -0.048 ns of hold at ff_n40C_1v95, against +0.102 ns and
++0.041 ns in R19. The clock stage had read the tree as given in the
+following lines.
+
+.. code-block:: text
+
+   cts: 1113 input registers and SRAM clock pins, 55 leaf nets delayed, now 3.088 to 3.936 ns for a mean of 3.474 ns
+   cts: repaired     ungated   3382 pins, insertion delay 3.160 to 3.699 ns, mean 3.451 ns
+   cts: repaired     gated     4200 pins, insertion delay 3.240 to 3.887 ns, mean 3.511 ns
+   cts: repaired     register   176 pins, insertion delay 3.275 to 3.334 ns, mean 3.304 ns
+   cts: ss_100C_1v60  setup WNS  -0.298 TNS    -0.298   hold WNS   0.381 TNS     0.000
+   global_route: ss_100C_1v60  setup WNS  -0.538 TNS    -6.659   hold WNS   0.163 TNS     0.000
+   global_route: ff_n40C_1v95  setup WNS   4.126 TNS     0.000   hold WNS  -0.048 TNS    -0.074
+
+Every failing path started at an input and took its launch clock from the
+SDC's reference register at 3.96 ns, while the ``core_clk`` registers lay
+at 3.03 to 4.06 ns with a mean of 3.44 ns on the same estimate. The SDC
+picks the register nearest the mean when it is read, and the global route
+stage read it in ``load_stage``, before any wire was estimated. On R20's
+global-route database with the SDC read again after the estimate, the same
+session read -0.022 ns of setup (``cmt_store_ready``) and -0.048 ns of hold,
+where the stage had read -0.516 ns. The global route stage now reads the
+SDC again after its first estimate (commit 6cc27a9).
+
+A session at tt_025C_1v80 on the same estimate found 34 register clock
+pins over 150 ps, the worst 177 ps, behind ``clkbuf_4`` port buffers that
+drove eight or nine pins, and then behind gated leaves sized down to
+0.20 ns at the slow corner (160 ps). R19's tree read 118 ps there, and
+103 ps at sign-off. The port buffers now take a ``clkbuf_8`` over four
+pins, and the leaves stop at 0.18 ns (commit 99cb361).
+
+4. Runs R21 and R22
+===================
+
+R21 was the release run of commit 99cb361, a fresh clone built by ``make
+-j2 signoff SIGNOFF_FLAGS=--record``. Its clock stage and global route read
+the lines below, and its ECO round entered at +0.425 ns of setup and
++0.026 ns of hold on the flow's extraction.
+
+.. code-block:: text
+
+   cts: repaired     ungated   3382 pins, insertion delay 3.160 to 3.732 ns, mean 3.488 ns
+   cts: repaired     gated     4200 pins, insertion delay 3.240 to 3.947 ns, mean 3.533 ns
+   cts: ss_100C_1v60  setup WNS  -0.331 TNS    -0.331   hold WNS   0.371 TNS     0.000
+   global_route: ss_100C_1v60  setup WNS  -0.104 TNS    -0.104   hold WNS   0.206 TNS     0.000
+   global_route: ff_n40C_1v95  setup WNS   4.217 TNS     0.000   hold WNS  -0.028 TNS    -0.028
+   eco: eco_before setup 0.425 ns (target 0.170), hold 0.026 ns (target 0.030), 15 slew pins, 0 capacitance pins, 0 antenna nets
+
+Its sign-off run of the base (S30) failed two checks and was stopped with
+the make:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 268 s
+           fail slew/func/ss_100C_1v60: 23 pins over; worst u_load_queue/_18675_/A2 0.8279 ns (at most 0.75)
+   FAIL  parasitics   0 of 3 items passed, 270 s
+           fail ss_100C_1v60: 1301 of 63786 loaded nets have no or partial parasitics (unrouted or open?): gated_leaf_146, gated_leaf_342, u_store_addr_queue/g_entry\[14\].u_gate/u_cell_buffer, ...
+
+The 1,301 nets are the new tree's own. Each was named after the cell that
+drives it, and the timer reads a SPEF node ``gated_leaf_146:100`` of the
+net ``gated_leaf_146`` as pin ``100`` of the cell ``gated_leaf_146``, which
+it cannot find (STA-1652), so every such net kept only part of its wire.
+The flow's own extraction is read the same way, so the ECO round's figures
+above stand on the same partial clock nets and are not the tree's. The
+23 slew misses lie on one ``u_load_queue`` net behind an ECO split buffer,
+and were not traced further. Commit 1da1b88 gives the clock nets the suffix
+``_net``.
+
+R22 was the same make on commit c8b8743, where every input register that
+arrives before the mean gets a port buffer. Its clock stage read
+-0.097 ns of setup against R21's -0.331 ns, with 144 port buffers against
+55. It carried the same net names and was stopped after its clock stage
+when the cause of R21's failure was found.

@@ -97,6 +97,26 @@ S26    eco1      24    sign-off, ECO       +0.133    0          +0.048    0     
 S27    2b1ef07   24    release, base       +0.136    0          +0.048    0         0       66,670   612,645     r18_release.rst
 S28    eco1      24    release, ECO        +0.133    0          +0.048    0         0       66,723   613,261     r18_release.rst
 V8     eco1      24    views of the ECO    n/a       n/a        n/a       n/a       n/a     n/a      n/a         r18_release.rst
+R19    2b1ef07   24    final, R18 rebuilt  +0.136    0          +0.048    0         0       66,670   n/a         c5_clock_tree.rst
+S29    2b1ef07   24    sign-off, partial   +0.136    0          +0.048    0         0       66,670   n/a         c5_clock_tree.rst
+C5     2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+C6     2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+C7     2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+C8     2b1ef07   24    clock tree          n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+G9     2b1ef07   24    global route        -0.165    -0.165     +0.019    0         n/a     n/a      n/a         c5_clock_tree.rst
+C9     2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+C10    2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+C11    2b1ef07   24    clock tree          -0.411    -1.415     +0.088    n/a       n/a     n/a      n/a         c5_clock_tree.rst
+G10    2b1ef07   24    global route        -0.361    -0.361     -0.112    0         n/a     n/a      n/a         c5_clock_tree.rst
+C12    2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+C13    2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+C14    2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+C15    2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+C16    2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+R20    2b1ef07   24    global route        -0.538    -6.659     -0.048    0         n/a     n/a      n/a         c5_clock_tree.rst
+R21    2b1ef07   24    sign-off, stopped   +0.425    0          +0.026    0         0       n/a      n/a         c5_clock_tree.rst
+S30    2b1ef07   24    sign-off, stopped   n/a       n/a        n/a       0         0       n/a      n/a         c5_clock_tree.rst
+R22    2b1ef07   24    clock tree          -0.097    -0.115     +0.090    n/a       n/a     n/a      n/a         c5_clock_tree.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  ======  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
@@ -210,3 +230,18 @@ OpenROAD session on the final databases of R17, E14 and R18 (base and ECO)
 and their extraction at ss_100C_1v60, which read the worst output-port slew
 and the worst SRAM read-data load, since the sign-off command gives neither
 by itself.
+
+R19 is a fresh clone of commit 8208366 built by ``make final``, release
+1.2 rebuilt on a new machine, and S29 the sign-off command's power and
+timing groups on its final database (``--only power,timing``). C5 to C16
+are trials of the new clock stage on a copy of R19's placement, read at the
+end of their balance and not repaired. C8, C11 and R22 are the clock
+stage in a build folder, and G9, G10 and R20 global route after it. G9, G10
+and R20 read their slack with the SDC's reference register picked before
+any wire was estimated (record, section 3), so their setup figures stand
+0.5 ns or so below what the same database reads with the SDC read again.
+R20 to R22 are release runs by ``make -j2 signoff SIGNOFF_FLAGS=--record``
+that were stopped. R21's row gives its ECO round's entry on the flow's
+extraction, which missed the parasitics of 1,301 clock nets, as did its
+base sign-off run S30, whose slack groups were not read.
+
