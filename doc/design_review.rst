@@ -288,10 +288,13 @@ The findings are given in the following table.
      - Gate inverters carry 0.2 to 0.7 pF with no limit and can exceed the
        inner slew limit.
      - medium
-     - The plan states the load and the slew (up to 0.8 ns). Splitting an
-       entry over two gate inverters was tried and made the gate itself
-       0.15 to 0.6 ns slower (run C6).
-     - runs C6 and C9, ``make clock-tree`` (R20)
+     - Over 0.30 pF the entry's leaves are halved between two gate
+       inverters side by side (specification, "Clock gates"). Run R23 had
+       one inverter per gate and failed sign-off's slew item on 71 leaf
+       inputs (0.945 ns). Two inverters at the leaves' two centroids had
+       made the gate 0.15 to 0.6 ns slower (runs C6 and C9).
+     - ``sign-off: electrical`` (R23, failed; the fix is not yet through a
+       sign-off run)
    * - DR-30
      - Paths between subtrees that part high in the tree need up to 0.84 ns
        of hold at ss_100C_1v60, and the plan gave no estimate of hold

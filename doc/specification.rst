@@ -121,7 +121,8 @@ port. The levels of ``core_clk`` are given in the following table.
    leaf            ``clkinv_16``,      at most 24 pins,      centroid of its pins
                    ``_8`` or ``_4``    90 fF
    clock gate      ``sdlclkp_4``       its gate inverter     6 um west of the gate inverter
-   gate inverter   ``clkinv_16``       the entry's leaves    centroid of the entry's leaves
+   gate inverter   ``clkinv_16``,      the entry's leaves,   centroid of the entry's leaves
+                   one or two          300 fF
    ==============  ==================  ====================  ===============================
 
 The stage builds the tree in the following order.
@@ -177,9 +178,12 @@ one ``clkinv_16`` at the centroid of that entry's leaves, and sits 6 um west
 of it. Between a gate and its registers there are the gate inverter, one
 leaf inverter and their wires, nothing else. An entry's registers (65 in a
 load entry, 45 in a store entry) spread over up to 500 um of the placement,
-so the gate inverter carries 5 to 16 leaves and 0.2 to 0.7 pF, with up to
-0.8 ns of output slew at ss_100C_1v60. The gate's own load stays near
-45 fF. The gate's clock pin, which times its enable, arrives about 1.1 ns
+so one gate inverter would carry 5 to 16 leaves and 0.2 to 0.7 pF. In run
+R23 such inverters drove 71 leaf inputs at up to 0.945 ns of slew on
+sign-off's extraction at ss_100C_1v60, over the SDC's 0.75 ns. Where the
+leaves load the inverter with more than 0.30 pF, they are therefore halved
+by bisection between two ``clkinv_16`` side by side, and the gate drives
+both (about 80 fF). The gate's clock pin, which times its enable, arrives about 1.1 ns
 before the entry's registers, against 1.5 ns in release 1.2.
 
 Leaves

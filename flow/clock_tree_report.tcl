@@ -140,8 +140,11 @@ proc report_path {title sink} {
   set previous ""
   foreach iterm [clock_path $sink] {
     set pin [sta_pin $iterm]
-    set arrival [get_property $pin arrival_max_rise]
-    set slew [get_property $pin slew_max_rise]
+    # Behind an odd count of inverters the port's rising edge arrives as a
+    # fall, and the rise there comes from the port's falling edge
+    set edge [expr {[get_property $pin arrival_max_fall] < [get_property $pin arrival_max_rise] ? "fall" : "rise"}]
+    set arrival [get_property $pin arrival_max_$edge]
+    set slew [get_property $pin slew_max_$edge]
     set increment [expr {$previous eq "" ? $arrival : $arrival - $previous}]
     set previous $arrival
     set inst [$iterm getInst]

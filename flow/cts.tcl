@@ -256,7 +256,11 @@ set parent_of [dict create]
 
 # An entry's registers spread over a few hundred um, and the gate cannot
 # drive that wire. Each gate moves beside an inverter at the centre of its
-# leaves.
+# leaves. Over gate_inverter_load the leaves are halved between two such
+# inverters side by side, since one inverter left 71 leaf inputs at up to
+# 0.945 ns of slew on sign-off's extraction (run R23) against the SDC's
+# 0.75 ns.
+set gate_inverter_load 0.300
 set gates {}
 foreach gate [dict get $sinks gates] {
   set gated [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -265,10 +269,18 @@ foreach gate [dict get $sinks gates] {
   }]
   set leaves [build_leaves $gated gated]
   lassign [centroid $leaves] x y
-  set buffer [new_buffer clkinv_16 [$gate getName]_buffer $x $y]
-  dict lappend tiers gate_buffer $buffer
-  drive $buffer [lmap leaf $leaves { input_iterm [lindex $leaf 0] }]
-  drive $gate [list [input_iterm $buffer]]
+  set halves [list $leaves]
+  if {[group_load $leaves] > $gate_inverter_load} {
+    set halves [split_groups $leaves 1 1e9 [expr {([llength $leaves] + 1) / 2}]]
+  }
+  set buffers {}
+  foreach half $halves {
+    set buffer [new_buffer clkinv_16 [$gate getName]_buffer[llength $buffers] $x [expr {$y + 3.0 * [llength $buffers]}]]
+    dict lappend tiers gate_buffer $buffer
+    drive $buffer [lmap leaf $half { input_iterm [lindex $leaf 0] }]
+    lappend buffers [input_iterm $buffer]
+  }
+  drive $gate $buffers
   lassign [clear_point [expr {$x - 6.0}] $y] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   lappend gates [item $gate sdlclkp_4]
@@ -519,6 +531,7 @@ proc tier_cells {args} {
 }
 
 balance_level [tier_cells core_mid gate_buffer reg_mid] $leaf_slew
+balance_level [tier_cells gate] $inner_slew
 balance_level [tier_cells core_region reg_region] $inner_slew
 balance_level [tier_cells core_district reg_district] $inner_slew
 for {set index 0} {$index < $upper_levels} {incr index} {

@@ -266,3 +266,115 @@ arrives before the mean gets a port buffer. Its clock stage read
 -0.097 ns of setup against R21's -0.331 ns, with 144 port buffers against
 55. It carried the same net names and was stopped after its clock stage
 when the cause of R21's failure was found.
+
+5. Run R23
+==========
+
+R23 is the release run of commit 1da1b88, a fresh clone built by ``make
+-j2 signoff SIGNOFF_FLAGS=--record`` from 03:38. Its base reached its
+final database at 05:19, and the make was stopped after the base's sign-off
+run S31, which failed. The stages read the lines below.
+
+.. code-block:: text
+
+   cts: 1113 input registers and SRAM clock pins, 144 leaf nets delayed, now 3.107 to 3.936 ns for a mean of 3.504 ns
+   cts: repaired     ungated   3382 pins, insertion delay 3.160 to 3.856 ns, mean 3.520 ns
+   cts: repaired     gated     4200 pins, insertion delay 3.240 to 3.947 ns, mean 3.533 ns
+   cts: ss_100C_1v60  setup WNS  -0.097 TNS    -0.115   hold WNS   0.380 TNS     0.000
+   global_route: ss_100C_1v60  setup WNS  -0.004 TNS    -0.004   hold WNS   0.316 TNS     0.000
+   global_route: ff_n40C_1v95  setup WNS   4.321 TNS     0.000   hold WNS   0.042 TNS     0.000
+   eco: eco_before setup 0.214 ns (target 0.170), hold 0.005 ns (target 0.030), 84 slew pins, 0 capacitance pins, 0 antenna nets
+   final: ss_100C_1v60  setup WNS   0.213 TNS     0.000   hold WNS   0.301 TNS     0.000
+   final: ff_n40C_1v95  setup WNS   4.406 TNS     0.000   hold WNS   0.053 TNS     0.000
+   final: 63382 cells, 571533 um2, hold buffers 6531 um2 (1.1%)
+
+The clock report on R23's final database (``flow/clock_report.tcl`` at
+ss_100C_1v60 and tt_025C_1v80, run by hand on the base's extraction, since
+the make was stopped before its own) read the lines below.
+
+.. code-block:: text
+
+   corner ss_100C_1v60, database 6_final, extracted parasitics
+   core_clk ungated registers     3382    2.957    3.250    3.646    0.689
+   core_clk gated registers       4200    3.116    3.435    3.876    0.760
+   reg_clk registers               176    3.035    3.075    3.104    0.069
+   SRAM clock pins                  12    2.969    3.235    3.453    0.484
+   on clk                         1115    2.998    3.373    3.646    0.375
+   worst setup slack 0.212 ns with clock derate, 0.536 ns without, OCV cost 0.325 ns
+   corner tt_025C_1v80, database 6_final, extracted parasitics
+   core_clk ungated registers     3382    1.682    1.849    2.041    0.358
+   core_clk gated registers       4200    1.724    1.911    2.207    0.482
+   worst setup slack 3.222 ns with clock derate, 3.404 ns without, OCV cost 0.182 ns
+
+The before-and-after figures at ss_100C_1v60 are given in the following
+table. Release 1.2's are R19's (the clock report, the tree report and S29),
+R23's the clock report above, the tree report on R23's final database, the
+flow's final report and S31.
+
+.. table:: Release 1.2 against R23
+
+   ==========================================  ====================  ====================
+   Figure                                      R19 (release 1.2)     R23
+   ==========================================  ====================  ====================
+   mean insertion, ungated / gated             4.060 / 4.015 ns      3.250 / 3.435 ns
+   all core_clk registers                      3.541 to 4.597 ns     2.957 to 3.876 ns
+   spread                                      1.056 ns              0.919 ns
+   reg_clk mean                                3.953 ns              3.075 ns
+   port registers on clk, greatest offset      0.449 ns              0.375 ns
+   worst setup slack (clock report)            +0.138 ns             +0.212 ns
+   cost of the clock derate                    0.313 ns              0.325 ns
+   hold at ff_n40C_1v95 (flow's final)         +0.049 ns             +0.053 ns
+   clock cells                                 2,849                 1,636
+   cells (flow's final)                        66,670                63,382
+   hold buffers, share of cell area            2.27%                 1.1%
+   worst register clock slew, tt_025C_1v80     103.1 ps              155.35 ps
+   clock group and total power                 17.04, 123.55 mW      not read (S31 power passed)
+   ==========================================  ====================  ====================
+
+The worst setup path of R23 ends at an input register behind a port
+buffer, ``u_search_1/l1_prefilter[19]``, where R19's ended at a store gate's
+enable. Its clock is later than the mean, which is what the port buffer is
+for, so the derate on it costs no less than before, although the tree is
+0.7 ns shorter. The gate enables gained about 0.4 ns.
+
+S31 failed two checks and passed every other that it ran:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 255 s
+           fail slew/func/ss_100C_1v60: 71 pins over; worst gated_leaf_653/A 0.945 ns (at most 0.75), gated_leaf_654/A 0.9448 ns (at most 0.75)
+   FAIL  clocks       11 of 13 items passed, 485 s
+           fail slew/func/tt_025C_1v80: 155.35 ps (at most 150), u_load_queue/g_entry[13].sq_tail_q[3]$_DFF_P_/CLK; 4 of 7758 pins over
+
+The 71 pins are leaf inputs behind gate inverters that carry a whole,
+scattered entry (0.2 to 0.7 pF), whose slew the balance did not limit, as it
+limits only the cells that it sizes. The 4 register clock pins lie behind
+such leaves, whose own slew grows with their input's. The clock stage of
+HEAD halves an entry's leaves between two gate inverters side by side above
+0.30 pF (run C17, the clock stage alone on R19's placement, read the tree
+as given in the following lines). That fix has not been through global
+route or sign-off.
+
+.. code-block:: text
+
+   cts: balanced  144 children of  72 nodes, largest shortfall 0.146 ns
+   cts: core_balanced ungated   3382 pins, insertion delay 3.229 to 3.598 ns, mean 3.398 ns
+   cts: core_balanced gated     4200 pins, insertion delay 3.273 to 3.817 ns, mean 3.499 ns
+   cts: 1113 input registers and SRAM clock pins, 154 leaf nets delayed, now 3.088 to 3.936 ns for a mean of 3.454 ns
+   cts: ports        ungated   3382 pins, insertion delay 3.220 to 3.722 ns, mean 3.459 ns
+   cts: ports        gated     4200 pins, insertion delay 3.273 to 3.817 ns, mean 3.499 ns
+
+On C17's placement estimate the gate inverters' output slew is at most
+0.469 ns (0.79 ns in C14) and every ``core_clk`` register lies within 3.220
+to 3.817 ns (0.597 ns, 0.787 ns in R23's clock stage). R23's extraction read
+0.13 ns more spread than its clock stage.
+
+6. What was not done
+====================
+
+The ECO of release 1.2 was not built on R23, so ``lsq_eco1`` was not signed
+off on the new base, and neither release run nor the views of release 1.3
+were made. The figures in ``doc/signoff.rst`` and ``doc/integration.rst``
+are release 1.2's. Crosstalk on the unshielded trunk is not analysed by
+sign-off (DR-34), and the skew between the ``clk`` and ``reg_clk`` pins is
+not checked (DR-31).

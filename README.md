@@ -16,19 +16,57 @@ block) with its standard cells coloured by unit, the cells that the ECO
 added ringed in red, the six SRAM macros and the signal pins, without the
 power grid (`make picture-eco1`).
 
-**Release 1.2 is signed off.** Release 1.2 is the block of run R18, a fresh
-clone of commit d2805d0 built into an empty folder by one `make -j2 signoff
-SIGNOFF_FLAGS=--record` at eight threads. That make builds the base, then
-the ECO on the base's final database, and runs the sign-off command, the
-project's own checks and the clock report on both. Its sign-off runs end
-SIGNOFF PASS for the base (S25, 30 checks pass) and for the ECO (S26, 31
-checks pass), the own checks pass on both, and the release runs
-(`signoff run ... --release`) end SIGNOFF PASS for both (S27, S28).
-The pending list is empty. Setup and hold are met at every corner in both modes: +0.133 ns of
-setup at ss_100C_1v60 and +0.048 ns of hold at ff_n40C_1v95 in the ECO's
-block. Every check is listed in the [sign-off report](doc/signoff.rst).
-The block that is handed over is the ECO's (`build/eco1/flow/6_final.*`,
-views V8).
+**Release 1.2 is the signed-off release; release 1.3 is not yet signed
+off.** Release 1.2 is the block of run R18, a fresh clone of commit d2805d0
+built into an empty folder by one `make -j2 signoff SIGNOFF_FLAGS=--record`
+at eight threads. Its sign-off runs end SIGNOFF PASS for the base (S25) and
+for the ECO (S26), and its release runs (`signoff run ... --release`) for
+both (S27, S28). Setup and hold are met at every corner in both modes:
++0.133 ns of setup at ss_100C_1v60 and +0.048 ns of hold at ff_n40C_1v95 in
+the ECO's block. Every check is listed in the [sign-off
+report](doc/signoff.rst), which still gives release 1.2. The block that is
+handed over is release 1.2's ECO block (views V8).
+
+Release 1.3 replaces the clock trees and leaves the function as it was.
+The tree builder, its leaf repair and the `clkbuf_2` chains that balanced
+its branches at their roots give way to the flow's own clock stage
+(`flow/cts.tcl`): inverter levels cut by bisection over the floor, an
+inverter beside each entry clock gate, leaves of at most 24 pins, a
+`reg_clk` chain beside `core_clk`'s upper levels, balance by sizing alone,
+and port buffers ahead of early input registers (specification, section
+2.1; design review, DR-24 to DR-37). Its release run R23 (commit 1da1b88)
+built the base with +0.213 ns of setup at ss_100C_1v60 and +0.053 ns of
+hold at ff_n40C_1v95 on the flow's extraction, 63,382 cells against 66,670
+and 1.1% of the cell area in hold buffers. Its base sign-off run S31 failed
+two checks, for 71 leaf inputs at up to 0.945 ns of slew at ss_100C_1v60
+behind the gate inverters (limit 0.75 ns) and for 4 register clock pins at
+up to 155.35 ps at tt_025C_1v80 (limit 150 ps). Every other check that it
+ran passed, setup and hold included. HEAD halves an entry's leaves between
+two gate inverters above 0.30 pF, which has not yet been through a
+sign-off run. The tree's figures against release 1.2 are given in the
+following table, at ss_100C_1v60 on the final base databases of R19
+(release 1.2 rebuilt) and R23, from the tree report ([record](runs/c5_clock_tree.rst)).
+
+| Figure at ss_100C_1v60 (derated arrival) | Target | Release 1.2 (R19) | R23 | State |
+|---|---|---|---|---|
+| Mean insertion, ungated `core_clk` registers | at most 3.2 ns | 4.060 ns | 3.250 ns | open |
+| Mean insertion, gated `core_clk` registers | at most 3.2 ns | 4.015 ns | 3.435 ns | open |
+| Spread of all `core_clk` registers | at most 0.6 ns | 1.056 ns (3.541 to 4.597) | 0.919 ns (2.957 to 3.876) | open |
+| `reg_clk` registers, mean | | 3.953 ns | 3.075 ns | |
+| Port registers on `clk`, greatest offset from their mean | within 0.5 ns | 0.449 ns | 0.375 ns | closed on R23 |
+| Worst setup slack (base) | at least +0.160 ns | +0.138 ns | +0.212 ns | closed on R23's base, ECO not run |
+| Cost of the clock derate on the worst setup path | | 0.313 ns | 0.325 ns | |
+| Hold at ff_n40C_1v95 (flow's final report) | at least 0 | +0.048 ns | +0.053 ns | closed on R23's base |
+| Clock cells | | 2,849 | 1,636 | |
+| Hold buffers, share of cell area | under 8% | 2.27% | 1.1% (flow's final report) | closed on R23's base |
+| Worst register clock slew at tt_025C_1v80 | at most 150 ps | 103.1 ps | 155.35 ps, 4 pins over | open, fix not yet run |
+| Worst clock-pin slew at ss_100C_1v60 | at most 0.75 ns | under 0.663 ns | 0.945 ns, 71 leaf inputs over | open, fix not yet run |
+| Clock group power, total power (workload) | below 17.04 mW, at most 123.5 mW | 17.04 mW, 123.55 mW | not read (S31 power passed) | open, not read |
+
+![Clock tree of R23 by level](runs/r23_clock_tree.png)
+
+The picture shows R23's trees by level (`make clock-tree`), beside
+[release 1.2's](runs/r19_clock_tree.png).
 
 Release 1.2 changes the function of the ECC error log as a functional ECO
 on the signed-off block. LAST_ERROR (0x1C) now logs the first error after a
@@ -46,10 +84,14 @@ at +0.1 ns), built clean for the first time in run R17, whose sign-off run
 S21 ended SIGNOFF PASS. Its setup slack at ss_100C_1v60 is +0.136 ns,
 against +0.077 ns in release 1.1 (R15) and +0.136 ns in R16.
 
-HEAD differs from the release commit d2805d0 in documents and records, in
-two make targets for the ECO's block (`views-eco1`, `picture-eco1`) and in
-the picture script's option to ring cells. The flow, the ECO and the
-sign-off configurations are the same.
+HEAD differs from release 1.2's commit d2805d0 in its clock stage
+(`flow/cts.tcl`), in the global route stage, which reads the SDC again
+once the routed wire is estimated, in the tree report and picture
+(`make clock-tree`, `flow/clock_tree_report.tcl`, `flow/clock_picture.py`),
+in two make targets for the ECO's block (`views-eco1`, `picture-eco1`) and
+in documents and records. The ECO and the sign-off configurations are the
+same. A `make signoff` of HEAD builds the new tree, so it does not rebuild
+release 1.2.
 
 Release 1.1 (commit 8d55e45, run R15, S18 and S19 SIGNOFF PASS) and
 release 1.0 (commit 8a5cc25, run R10, SIGNOFF OPEN on one slew item) are
@@ -146,11 +188,28 @@ floorplan check, and the early sign-off.
 Nothing stands in `signoff/pending`, for either configuration. These items
 are open or were not done as asked:
 
-- Setup margin. The release was to keep at least +0.160 ns at
-  ss_100C_1v60. The base reads +0.136 ns (S25) and the ECO +0.133 ns (S26). The worst
-  paths run from the flush inputs to the store address queue's clock gates.
-  Three attempts have missed the target (runs R13 and G7, R15, R16 and its
-  clean build R17), and none was added for release 1.2.
+- Release 1.3. The clock tree of HEAD has not been through a whole
+  release run. R23 (commit 1da1b88) met setup (+0.212 ns on the flow's
+  extraction, target +0.160 ns), hold and every other check that its base
+  sign-off run S31 reached, and failed the slew items of `electrical` and
+  `clocks` on the gate inverters and the leaves behind them. HEAD's fix, two
+  gate inverters above 0.30 pF, was tried only at the clock stage (run
+  C17). The ECO of release 1.2 was not built on R23, the release runs and
+  the views of release 1.3 were not made, and `doc/signoff.rst` and
+  `doc/integration.rst` still give release 1.2's figures.
+- Insertion delay and spread. The new tree reads 3.250 ns (ungated) and
+  3.435 ns (gated) mean insertion and 0.919 ns of spread (R23), against
+  targets of 3.2 ns and 0.6 ns. Three well-founded attempts missed them:
+  the tree sized on the platform's wire (C5 to C8, G9), sized on wire
+  scaled as global routing scales it (C9 to C14), and with the gates sized
+  and the top matched (C16, R20 to R23). What limits them is that an
+  entry's registers scatter over up to 500 um of the placement, so each gate
+  inverter carries a whole entry and its subtree comes 0.2 to 0.5 ns after
+  the districts beside it, and the trunk needs five upper levels to reach
+  the 93 nodes over both arms ([record](runs/c5_clock_tree.rst)).
+- Setup margin of release 1.2. Release 1.2 keeps +0.136 ns (S25) and
+  +0.133 ns (S26) against +0.160 ns. R23's base has +0.212 ns, which is not
+  yet signed off.
 - The ECO's setup. The ECO keeps hold where the base has it (+0.048 ns, 0.02 ps
   less) and loses 3.1 ps of setup on the base's own worst path, from
   `flush_sq_index[1]` to the clock gate of store entry 16, which the change
@@ -198,6 +257,7 @@ The other targets are given in the following table.
 | `make check-views` | the LEF and Liberty views against the final database and flat timing |
 | `make views-eco1`, `make check-views-eco1` | the same for the ECO's final database, the block that is handed over |
 | `make clock-report` | insertion delay, skew, port-register offset, OCV cost and SRAM read-data loads at each corner |
+| `make clock-tree`, `make clock-tree-eco1` | each clock path stage by stage, the clock cells by level and kind, and the tree's picture, at ss_100C_1v60 |
 | `make feed-current` | supply current at each met5 feed point from the sign-off run's static IR solution |
 | `make picture` | the layout picture with cells coloured by unit |
 | `make picture-eco1` | the same for the ECO's block, with the ECO's cells ringed |
