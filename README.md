@@ -44,10 +44,11 @@ up to 155.35 ps at tt_025C_1v80 (limit 150 ps). Every other check that it
 ran passed, setup and hold included. HEAD halves an entry's leaves between
 two gate inverters above 0.30 pF, which has not yet been through a
 sign-off run. The tree's figures against release 1.2 are given in the
-following table, at ss_100C_1v60 on the final base databases of R19
-(release 1.2 rebuilt) and R23, from the tree report ([record](runs/c5_clock_tree.rst)).
+following table, on the final base databases of R19 (release 1.2 rebuilt)
+and R23, from the clock report, the tree report, the flow's final report
+and the sign-off runs S29 and S31 ([record](runs/c5_clock_tree.rst)).
 
-| Figure at ss_100C_1v60 (derated arrival) | Target | Release 1.2 (R19) | R23 | State |
+| Figure, at ss_100C_1v60 unless given (arrivals derated) | Target | Release 1.2 (R19) | R23 | State |
 |---|---|---|---|---|
 | Mean insertion, ungated `core_clk` registers | at most 3.2 ns | 4.060 ns | 3.250 ns | open |
 | Mean insertion, gated `core_clk` registers | at most 3.2 ns | 4.015 ns | 3.435 ns | open |
