@@ -248,7 +248,7 @@ The findings are given in the following table.
      - high
      - The plan gives about 1.1 ns and no gain is claimed for the setup
        margin (specification, "Clock gates").
-     - ``sign-off: timing`` (R20), ``make clock-tree`` (capture clock of the
+     - ``sign-off: timing`` (R23), ``make clock-tree`` (capture clock of the
        worst path)
    * - DR-25
      - Leaves sized down to 0.22 ns of slew at ss_100C_1v60 on the
@@ -258,7 +258,7 @@ The findings are given in the following table.
      - The tree is timed with met3 as global routing scales it, and leaves
        are sized down only within 0.20 ns at ss_100C_1v60. Gated leaves stop
        at ``clkinv_8`` (specification, "Leaves").
-     - ``make clock-report`` at tt_025C_1v80 (R20)
+     - ``make clock-report`` at tt_025C_1v80 (R23)
    * - DR-26
      - The +0.160 ns setup claim had no derivation. At the plan's window a
        path between registers at the two ends loses 0.79 ns, a port path
@@ -267,7 +267,7 @@ The findings are given in the following table.
      - high
      - The plan no longer predicts the margin. It is measured on the final
        databases, and the target stays open where it misses.
-     - ``sign-off: timing`` (R20, both levels)
+     - ``sign-off: timing`` (R23, both levels)
    * - DR-27
      - The port budgets count from the mean, and a capture register at the
        early end of the window loses 0.34 ns of an input budget, while
@@ -276,14 +276,14 @@ The findings are given in the following table.
      - Input registers and SRAM clock pins that arrive before the mean move
        behind a port buffer on their leaf (specification,
        "Balance"). Port skew stays a sign-off item with its 0.5 ns limit.
-     - ``sign-off: timing`` (port skew), ``make clock-report`` (R20)
+     - ``sign-off: timing`` (port skew), ``make clock-report`` (R23)
    * - DR-28
      - The root drives two top inverters 1.25 mm away, about 0.5 pF, over
        the plan's own 300 fF and 1.3 mm limits for upper levels.
      - medium
      - The plan states the root's load and slew (0.46 ns, 0.51 ns) as an
        exception to the upper limits. The root drives no register pin.
-     - ``make clock-tree`` (R20)
+     - ``make clock-tree`` (R23)
    * - DR-29
      - Gate inverters carry 0.2 to 0.7 pF with no limit and can exceed the
        inner slew limit.
@@ -303,7 +303,7 @@ The findings are given in the following table.
      - Hold is repaired at both signed-off corners by the clock stage and
        later stages, and the share is checked.
      - ``sign-off: timing`` (hold, both corners and modes), ``make
-       check-hold-share`` (R20)
+       check-hold-share`` (R23)
    * - DR-31
      - No skew between the ``clk`` and ``reg_clk`` pins is specified or
        modelled, and every path between the domains sees both trees whole.
@@ -311,13 +311,13 @@ The findings are given in the following table.
      - The integration specification asks for aligned rising edges and
        gives the block's hold margin between the domains (integration,
        "Clocks").
-     - not checked by sign-off; the margin is read from R20's timing
+     - not checked by sign-off; the margin is read from R23's timing
    * - DR-32
      - The plan counted 17 met4 tracks at 0.69 um between straps. The met4
        pitch is 0.92 um, which leaves 13.
      - low
      - Corrected (specification, "Trunk").
-     - global route overflow (R20)
+     - global route overflow (R23)
    * - DR-33
      - The insertion table did not add up (2.91 ns, not 2.97 ns), and the
        gated branch was later by structure, not balanced by it.
@@ -339,7 +339,7 @@ The findings are given in the following table.
      - medium
      - The mean is the SDC's, over every ``core_clk`` register at each
        corner with the SRAM pins left out (specification, "Balance").
-     - ``sign-off: sdc`` (R20)
+     - ``sign-off: sdc`` (R23)
    * - DR-36
      - The wire factor was undefined for two pins, a point inside a macro
        body was not covered, and the 5 um offset of the ``reg_clk`` chain is
@@ -348,7 +348,7 @@ The findings are given in the following table.
      - The factor is 1 up to three pins with the driver counted, the keepout
        includes the macro body, and the legalizer places the chain
        (specification, "Clock tree").
-     - ``make clock-tree`` (R20)
+     - ``make clock-tree`` (R23)
    * - DR-37
      - The balancing order, its scope and the sizing of the gates were
        open, so two engineers would build different trees.
@@ -356,4 +356,4 @@ The findings are given in the following table.
      - The plan gives the build and the balance as ordered steps, and the
        gates are sized with the other cells (specification, "Clock tree",
        "Balance").
-     - ``flow/cts.tcl``, run R20
+     - ``flow/cts.tcl``, run R23

@@ -328,7 +328,7 @@ flow's final report and S31.
    cells (flow's final)                        66,670                63,382
    hold buffers, share of cell area            2.27%                 1.1%
    worst register clock slew, tt_025C_1v80     103.1 ps              155.35 ps
-   clock group and total power                 17.04, 123.55 mW      not read (S31 power passed)
+   clock group and total power                 17.04, 123.55 mW      14.72, 120.61 mW
    ==========================================  ====================  ====================
 
 The worst setup path of R23 ends at an input register behind a port
@@ -337,7 +337,12 @@ enable. Its clock is later than the mean, which is what the port buffer is
 for, so the derate on it costs no less than before, although the tree is
 0.7 ns shorter. The gate enables gained about 0.4 ns.
 
-S31 failed two checks and passed every other that it ran:
+S31 ended ``SIGNOFF FAIL lsq (not signed off): 28 passed; failed: clocks,
+electrical; not applicable: frozen, rebuilt, levels, record``, with
++0.20845 ns of setup at ss_100C_1v60, +0.049228 ns of hold at
+ff_n40C_1v95, 0.354 ns of port skew and 120.61 mW on the workload (clock
+group 14.72 mW, sequential 18.73 mW, combinational 38.80 mW, macros
+48.36 mW). Its failing items were these:
 
 .. code-block:: text
 

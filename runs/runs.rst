@@ -118,7 +118,7 @@ R21    2b1ef07   24    sign-off, stopped   +0.425    0          +0.026    0     
 S30    2b1ef07   24    sign-off, stopped   n/a       n/a        n/a       0         0       n/a      n/a         c5_clock_tree.rst
 R22    2b1ef07   24    clock tree          -0.097    -0.115     +0.090    n/a       n/a     n/a      n/a         c5_clock_tree.rst
 R23    2b1ef07   24    final, base         +0.213    0          +0.053    0         0       63,382   571,533     c5_clock_tree.rst
-S31    2b1ef07   24    sign-off, base      +0.212    0          +0.053    0         0       63,382   n/a         c5_clock_tree.rst
+S31    2b1ef07   24    sign-off, base      +0.208    0          +0.049    0         0       63,382   581,127     c5_clock_tree.rst
 C17    2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  ======  =======  ==========  ===========================
 
@@ -249,7 +249,6 @@ extraction, which missed the parasitics of 1,301 clock nets, as did its
 base sign-off run S30, whose slack groups were not read.
 R23 is the release run of commit 1da1b88, stopped after its base's
 sign-off run S31 failed two slew items (record, section 5). R23's row is
-the flow's final report of the base, and S31's slack columns are the clock
-report's on the flow's extraction, since S31's report was not read. C17 is
+the flow's final report of the base, and S31's the sign-off command's. C17 is
 the clock stage of HEAD alone on R19's placement.
 

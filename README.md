@@ -54,15 +54,15 @@ and the sign-off runs S29 and S31 ([record](runs/c5_clock_tree.rst)).
 | Mean insertion, gated `core_clk` registers | at most 3.2 ns | 4.015 ns | 3.435 ns | open |
 | Spread of all `core_clk` registers | at most 0.6 ns | 1.056 ns (3.541 to 4.597) | 0.919 ns (2.957 to 3.876) | open |
 | `reg_clk` registers, mean | | 3.953 ns | 3.075 ns | |
-| Port registers on `clk`, greatest offset from their mean | within 0.5 ns | 0.449 ns | 0.375 ns | closed on R23 |
-| Worst setup slack (base) | at least +0.160 ns | +0.138 ns | +0.212 ns | closed on R23's base, ECO not run |
+| Port registers on `clk`, greatest offset from their mean | within 0.5 ns | 0.449 ns | 0.375 ns (S31: 0.354 ns) | met on R23 |
+| Worst setup slack (base) | at least +0.160 ns | +0.136 ns (S29) | +0.208 ns (S31) | met on R23's base, ECO not run |
 | Cost of the clock derate on the worst setup path | | 0.313 ns | 0.325 ns | |
-| Hold at ff_n40C_1v95 (flow's final report) | at least 0 | +0.048 ns | +0.053 ns | closed on R23's base |
+| Hold at ff_n40C_1v95 | at least 0 | +0.048 ns (S29) | +0.049 ns (S31) | met on R23's base |
 | Clock cells | | 2,849 | 1,636 | |
-| Hold buffers, share of cell area | under 8% | 2.27% | 1.1% (flow's final report) | closed on R23's base |
+| Hold buffers, share of cell area | under 8% | 2.27% | 1.1% (flow's final report) | met on R23's base |
 | Worst register clock slew at tt_025C_1v80 | at most 150 ps | 103.1 ps | 155.35 ps, 4 pins over | open, fix not yet run |
 | Worst clock-pin slew at ss_100C_1v60 | at most 0.75 ns | under 0.663 ns | 0.945 ns, 71 leaf inputs over | open, fix not yet run |
-| Clock group power, total power (workload) | below 17.04 mW, at most 123.5 mW | 17.04 mW, 123.55 mW | not read (S31 power passed) | open, not read |
+| Clock group power, total power (workload) | below 17.04 mW, at most 123.5 mW | 17.04 mW, 123.55 mW | 14.72 mW, 120.61 mW (S31) | met on R23's base |
 
 ![Clock tree of R23 by level](runs/r23_clock_tree.png)
 
@@ -190,8 +190,8 @@ Nothing stands in `signoff/pending`, for either configuration. These items
 are open or were not done as asked:
 
 - Release 1.3. The clock tree of HEAD has not been through a whole
-  release run. R23 (commit 1da1b88) met setup (+0.212 ns on the flow's
-  extraction, target +0.160 ns), hold and every other check that its base
+  release run. R23 (commit 1da1b88) met setup (+0.208 ns in S31, target
+  +0.160 ns), hold and every other check that its base
   sign-off run S31 reached, and failed the slew items of `electrical` and
   `clocks` on the gate inverters and the leaves behind them. HEAD's fix, two
   gate inverters above 0.30 pF, was tried only at the clock stage (run
@@ -209,8 +209,8 @@ are open or were not done as asked:
   the districts beside it, and the trunk needs five upper levels to reach
   the 93 nodes over both arms ([record](runs/c5_clock_tree.rst)).
 - Setup margin of release 1.2. Release 1.2 keeps +0.136 ns (S25) and
-  +0.133 ns (S26) against +0.160 ns. R23's base has +0.212 ns, which is not
-  yet signed off.
+  +0.133 ns (S26) against +0.160 ns. R23's base has +0.208 ns (S31), which is not
+  signed off.
 - The ECO's setup. The ECO keeps hold where the base has it (+0.048 ns, 0.02 ps
   less) and loses 3.1 ps of setup on the base's own worst path, from
   `flush_sq_index[1]` to the clock gate of store entry 16, which the change
