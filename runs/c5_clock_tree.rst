@@ -272,8 +272,8 @@ when the cause of R21's failure was found.
 
 R23 is the release run of commit 1da1b88, a fresh clone built by ``make
 -j2 signoff SIGNOFF_FLAGS=--record`` from 03:38. Its base reached its
-final database at 05:19, and the make was stopped after the base's sign-off
-run S31, which failed. The stages read the lines below.
+final database at 05:19, and the make was stopped in the ECO's sign-off run S32,
+after the base's run S31 had failed. The stages read the lines below.
 
 .. code-block:: text
 
@@ -377,9 +377,12 @@ to 3.817 ns (0.597 ns, 0.787 ns in R23's clock stage). R23's extraction read
 6. What was not done
 ====================
 
-The ECO of release 1.2 was not built on R23, so ``lsq_eco1`` was not signed
-off on the new base, and neither release run nor the views of release 1.3
-were made. The figures in ``doc/signoff.rst`` and ``doc/integration.rst``
+The make built the ECO of release 1.2 on R23's base unchanged (final
+report +0.213 ns of setup, +0.053 ns of hold, 63,434 cells), and its
+sign-off run S32 had passed ``frozen`` (7 of 7 items) and ``goals`` (4 of 4)
+when the make was stopped during its DRC, so ``lsq_eco1`` was not signed off
+on the new base. Neither release run nor the views of release 1.3 were
+made. The figures in ``doc/signoff.rst`` and ``doc/integration.rst``
 are release 1.2's. Crosstalk on the unshielded trunk is not analysed by
 sign-off (DR-34), and the skew between the ``clk`` and ``reg_clk`` pins is
 not checked (DR-31).

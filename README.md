@@ -195,8 +195,10 @@ are open or were not done as asked:
   sign-off run S31 reached, and failed the slew items of `electrical` and
   `clocks` on the gate inverters and the leaves behind them. HEAD's fix, two
   gate inverters above 0.30 pF, was tried only at the clock stage (run
-  C17). The ECO of release 1.2 was not built on R23, the release runs and
-  the views of release 1.3 were not made, and `doc/signoff.rst` and
+  C17). The ECO of release 1.2 was built on R23 unchanged (+0.213 ns,
+  +0.053 ns), and its sign-off run S32 was stopped after `frozen` and
+  `goals` had passed. The release runs and the views of release 1.3 were
+  not made, and `doc/signoff.rst` and
   `doc/integration.rst` still give release 1.2's figures.
 - Insertion delay and spread. The new tree reads 3.250 ns (ungated) and
   3.435 ns (gated) mean insertion and 0.919 ns of spread (R23), against
