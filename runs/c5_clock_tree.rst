@@ -331,6 +331,19 @@ flow's final report and S31.
    clock group and total power                 17.04, 123.55 mW      14.72, 120.61 mW
    ==========================================  ====================  ====================
 
+S31's layout and path items on R23's base, and the global route's
+congestion, read as follows. ``runs/r23_final.png`` is the final base
+database's picture.
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60  0.20845 ns, ld1_addr[25] to u_search_1/l1_prefilter[19]$_DFF_P_/D
+   hold/func/ff_n40C_1v95   0.049228 ns, u_load_queue/g_entry[27].mask_q[0]$_DFF_P_/Q to u_load_queue/g_entry[22].sq_tail_q[1]$_DFF_P_/SCD
+   routing  0 of 64236 signal nets open, 0 violations, 0 shorts
+   antenna  0 nets break an antenna rule
+   drc      ran 236 KLayout rules, pass
+   GRT-0096 Total  1450108  573175  39.53%  0 / 0 / 0 (met1 45.42%, met2 45.90%, met3 35.12%, met4 28.38%)
+
 The worst setup path of R23 ends at an input register behind a port
 buffer, ``u_search_1/l1_prefilter[19]``, where R19's ended at a store gate's
 enable. Its clock is later than the mean, which is what the port buffer is

@@ -101,7 +101,9 @@ the earlier releases.
 ## Targets and results
 
 The following table gives each target of the specification against the
-measured results of both levels of release 1.2. S25 is the sign-off run of
+measured results of both levels of release 1.2, the signed-off release.
+HEAD's flow builds the new clock tree instead, and its last measured build,
+R23, is given in the clock tree table above. S25 is the sign-off run of
 the base and S26 that of the ECO, both from R18's `make -j2 signoff`; the
 own checks ran in the same make. Runs are recorded in
 [runs/](runs/runs.rst).
