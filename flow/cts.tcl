@@ -382,6 +382,14 @@ proc branch_mean {branch} {
   return [lindex [branch_figures $branch] 2]
 }
 
+# Mean over every core_clk register, both branches together
+proc core_mean {} {
+  global branch_pins
+  set ungated [llength [dict get $branch_pins ungated]]
+  set gated [llength [dict get $branch_pins gated]]
+  return [expr {([branch_mean ungated] * $ungated + [branch_mean gated] * $gated) / ($ungated + $gated)}]
+}
+
 report_branches tree
 
 # ------------------------------------------------------------------------------
@@ -544,9 +552,7 @@ report_branches core_balanced
 # from the top, each cell taking the smallest size that keeps the mean of
 # reg_clk's registers at or before that of core_clk's
 
-set goal [expr {([branch_mean ungated] * [llength [dict get $branch_pins ungated]] \
-  + [branch_mean gated] * [llength [dict get $branch_pins gated]]) \
-  / ([llength [dict get $branch_pins ungated]] + [llength [dict get $branch_pins gated]])}]
+set goal [core_mean]
 set chain_slew 0.45
 set chain [tier_cells reg_district reg_region]
 for {set index 0} {$index < $upper_levels} {incr index} {
@@ -575,9 +581,7 @@ report_branches balanced
 # clkbuf at their centroid, which delays them by about 0.25 ns and keeps the
 # inversion count.
 set port_early 0.0
-set mean [expr {([branch_mean ungated] * [llength [dict get $branch_pins ungated]] \
-  + [branch_mean gated] * [llength [dict get $branch_pins gated]]) \
-  / ([llength [dict get $branch_pins ungated]] + [llength [dict get $branch_pins gated]])}]
+set mean [core_mean]
 set input_pins {}
 foreach inst [port_registers INPUT] {
   if {[lindex [clock_root [$inst findITerm CLK]] 0] eq "clk"} { lappend input_pins [$inst findITerm CLK] }
