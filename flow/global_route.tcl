@@ -43,13 +43,6 @@ global_route -congestion_iterations 50 \
   -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-
-# The port budgets count from the register nearest the mean clock arrival,
-# which the SDC picks when it is read. The stage read it before any wire was
-# estimated, and on release 1.3's tree that register sat 0.5 ns late on the
-# routed estimate, so the SDC is read again.
-source $func_sdc
-unset_case_analysis [get_ports {test_mode scan_enable}]
 report_corners global_route
 
 # ------------------------------------------------------------------------------
