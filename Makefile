@@ -26,7 +26,10 @@ ECO1_FLOW    := $(ECO1)/flow
 ECO1_RESULTS := $(ECO1)/orfs/results/sky130hd/lsq/base
 ECO1_SOURCES := $(filter-out %.pyc,$(wildcard rtl/* model/* tb/*)) design.json
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's synthesis makes 1_2_yosys.v and 1_2_yosys.sdc by two rules with
+# one recipe, which a parallel make runs twice at once over one mem.json, so
+# every call of that Makefile runs serially
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
        RTL_FILELIST=$(abspath $(RTL_FILELIST)) NUM_CORES=$(THREADS)
 
@@ -272,7 +275,7 @@ $(ECO1)/design.json: eco/lsq_eco1.patch scripts/eco_copy.py $(ECO1_SOURCES)
 # Reference for equivalence: the patched RTL through the same synthesis
 $(ECO1_RESULTS)/1_2_yosys.v: $(ECO1)/design.json flow/config.mk constraints/lsq_func.sdc \
     $(PLATFORM_BUILD)/sky130hd/config.mk
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO1)/orfs) \
 	  RTL_FILELIST=$(abspath $(ECO1)/files.f) NUM_CORES=$(THREADS) synth
 
