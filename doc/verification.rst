@@ -362,8 +362,7 @@ once on a damaged copy, by a fault entry of the sign-off configuration or a
                              from the flow's chain table
    ``check-xprop``           four-state RTL simulation in Icarus, in which no      RTL
                              valid, ready, interrupt or scan output is unknown
-                             once its domain's reset has acted, through idle
-                             cycles and a few transfers
+                             once its domain's reset has acted (section 6.1)
    ``check-hold-share``      area of the buffers that hold repair inserted         final
                              (named ``holdN``) over the cell area, under 8%        database
    ``check-utilization``     cells, taps and macros over the L-shaped core         final
@@ -379,6 +378,54 @@ the final database and netlist of run R3 (``check-xprop`` on its RTL). Their
 results are given in the sign-off report, section "Own checks". The SDCs set
 no slew limit on clock paths, so there is no clock slew check of the
 project's own.
+
+6.1 Four-state check
+--------------------
+
+``scripts/xprop_tb.sv`` instantiates ``lsq`` with its default parameters and
+an SRAM stand-in whose unwritten words read as unknown. Both resets are held
+for 10 ``clk`` cycles and released together. After 300 idle cycles one store
+and two loads are dispatched and issued, pipe 0 forwards from the store,
+pipe 1 reads the cache, and one commit beat retires all three. A register is
+then written and read. The core domain and then the register domain are
+reset alone at their minimum lengths, each reset followed by idle cycles.
+The commit beat carries the store, so it is taken only when ``cmt_ready`` and
+``cmt_store_ready`` are both high. The run fails on a handshake that does not
+come within 200 cycles, and unless it sees two completions, one drain and two
+register responses.
+
+Every output in the following table is sampled at each falling edge of
+``clk``, from the second rising edge of its domain's clock at which the
+domain's reset pin is low to the end of the run, so the samples also cover
+both later resets.
+
+.. table:: Outputs sampled by ``check-xprop``
+
+   ==========  ================================================================
+   Domain      Outputs
+   ==========  ================================================================
+   core        ``disp_ready``, ``sta_ready``, ``std_ready``, ``ldN_ready``,
+               ``cmpN_valid``, ``dcN_ready``, ``viol_valid``, ``cmt_ready``,
+               ``cmt_store_ready``, ``flush_ready``, ``drn_valid``,
+               ``scan_out_N``
+   register    ``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+               ``axil_arready``, ``axil_rvalid``, ``reg_irq``
+   ==========  ================================================================
+
+The check passed on the RTL of commit 1552eb9 (``make check-xprop``) and on
+release 1.2's patched copy (``make check-xprop
+XPROP_FILELIST=build/eco1/files.f``), with the figures in the following
+table.
+
+.. table:: Four-state check results
+
+   ============  ===========  ===============  =========  ========  ======
+   RTL           Core cycles  Register cycles  Transfers  Unknown   Result
+                                                          samples
+   ============  ===========  ===============  =========  ========  ======
+   base          978          976              14         0         pass
+   release 1.2   978          976              14         0         pass
+   ============  ===========  ===============  =========  ========  ======
 
 7. Continuous integration
 =========================
