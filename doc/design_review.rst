@@ -308,10 +308,12 @@ The findings are given in the following table.
      - No skew between the ``clk`` and ``reg_clk`` pins is specified or
        modelled, and every path between the domains sees both trees whole.
      - medium
-     - The integration specification asks for aligned rising edges and
-       gives the block's hold margin between the domains (integration,
-       "Clocks").
-     - not checked by sign-off; the margin is read from R23's timing
+     - The integration notes bound the difference in arrival between the
+       two pins by the clock uncertainty of sign-off (0.38 ns setup, 50 ps
+       hold), in functional mode and in scan shift, or the chip times the
+       block flat from its netlist and SPEF (integration, "Chip",
+       obligations 1 and 7).
+     - not checked by sign-off, which times the two pins aligned
    * - DR-32
      - The plan counted 17 met4 tracks at 0.69 um between straps. The met4
        pitch is 0.92 um, which leaves 13.

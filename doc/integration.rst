@@ -504,7 +504,10 @@ conditions given in the following table.
    6    No chip cell or wire lies inside the block's outline, the feeds aside.
    7    ``test_mode`` and ``scan_enable`` are 0 in functional mode. In scan
         shift both are 1, the shift clock runs on both clock pins and both
-        reset pins are high.
+        reset pins are high. The difference in arrival between the two
+        clock pins stays within the bound of obligation 1, because chain 7
+        crosses from the core tree to the register tree and is timed with
+        the pins aligned.
    ===  ======================================================================
 
 10.2 Core
@@ -519,7 +522,10 @@ given in the following table.
    ===  =====================================================================
    No.  Rule
    ===  =====================================================================
-   1    A source holds valid and payload until the handshake.
+   1    A source holds valid and payload until the handshake. From the
+        cycle in which it offers a flush, the core may withdraw an offered
+        dispatch, load issue or commit beat, and it withdraws every such
+        offer that names or retires an entry that the flush removes.
    2    ``disp_loads`` is never 3, and no dispatch is offered in a cycle with
         a flush.
    3    Each dispatched store gets exactly one ``sta_`` and one ``std_``
@@ -532,9 +538,9 @@ given in the following table.
         beat that commits a store is taken only with ``cmt_store_ready``
         high, and a beat that retires only loads needs ``cmt_ready`` alone,
         so the core must not hold a load's retirement for a younger store.
-   7    A load completed with status 1 to 4 is issued again, for status 1
-        once the store has its data and for status 2 once the store has
-        left the queue.
+   7    A load completed with status 1 to 4 is issued again. It may be
+        issued again at any time, and it replays until the store that it
+        waits for has its data (status 1) or has left the queue (status 2).
    8    A violation is answered with a flush at ``viol_lq_index`` and
         ``viol_sq_tail``, because both commit readies stay low until that
         flush. When a flush in the same or an earlier cycle has already

@@ -256,7 +256,9 @@ Any uncorrectable error in either half of the forwarded doubleword gives
 DATA_ERROR to a load that forwards or merges, even if it takes no byte from
 that half. The data then holds the uncorrected store bytes and, for a merge,
 the cache bytes. A merged load whose cache response misses completes with
-REPLAY_MISS, whatever the check of the forwarded word found.
+REPLAY_MISS, whatever the check of the forwarded word found. A load that
+loses the forwarding read port completes with REPLAY_BANK, whatever the
+cache answered.
 
 The cache is read by the core for the same load in the same L0 cycle. It
 answers once per load, exactly three cycles after the ``ldN_`` handshake (in
@@ -264,9 +266,11 @@ L3), with ``dcN_valid`` high and ``dcN_hit`` set or clear. A response in a
 cycle without a load in L3 is ignored. If ``dcN_valid`` is low in a load's L3,
 the load is treated as a miss. A fully forwarded load ignores the response.
 
-``ldN_ready`` is high when the completion buffer (eight entries) has room for
-every load in L0 to L5 and one more. With ``cmpN_ready`` held high each pipe
-accepts a load every cycle.
+``ldN_ready`` is high when, in the cycle before, the completion buffer (eight
+entries, the output register included) had room for every load in L0 to L4
+and one more. The completion offered in that cycle counts, even if it was
+taken then. A pipe therefore holds at most eight loads. With ``cmpN_ready``
+held high each pipe accepts a load every cycle.
 
 3.4 Ordering violation
 ----------------------
@@ -326,9 +330,11 @@ and no violation is held or offered. ``cmt_store_ready`` is high when
 address check (the cycle after S3) and its data write (the cycle after D2).
 It is low while no dispatched store is uncommitted. A beat that retires only
 loads therefore never waits for a younger store, whose data may come from an
-instruction that runs only once it is the oldest. Once a violation is found,
-both readies stay low until a flush removes the violating load, so no load
-retires while a check against it is being reported.
+instruction that runs only once it is the oldest. Both readies are low from
+S3 of a check that finds a violation until a flush removes the violating
+load. A beat taken in S2 of that check cannot retire the reported load,
+because the load is younger than the checking store, which commits no earlier
+than the cycle after S3.
 
 A flush removes every LQ entry from ``flush_lq_index`` to the LQ tail and
 every SQ entry from ``flush_sq_index`` to the SQ tail, and sets each tail to
@@ -458,12 +464,14 @@ The drain ports are given in the following table.
    ================  ====  ====================  ============================================
 
 The drain reads bank A for the oldest committed store that is not yet read,
-corrects single-bit errors and queues the result for ``drn_``. A store
-committed in cycle c is offered on ``drn_`` at the earliest in cycle c + 4.
-``drn_addr``, ``drn_mask``, ``drn_data`` and ``drn_error`` change only with
-the offer of a new write. While ``drn_valid`` is low they keep the values of
-the last write offered (zero after reset), so the cache's input register sees
-no toggling when the queue is idle.
+corrects single-bit errors and queues the result for ``drn_``. With
+``drn_error`` set, a half with an uncorrectable error is given as read and
+the other half corrected. A store committed in cycle c is offered on
+``drn_`` at the earliest in cycle c + 4. ``drn_addr``, ``drn_mask``,
+``drn_data`` and ``drn_error`` change only with the offer of a new write.
+While ``drn_valid`` is low they keep the values of the last write offered
+(zero after reset), so the cache's input register sees no toggling when the
+queue is idle.
 
 A drain accepted in cycle d is visible in the cache's response to every load
 whose L0 is in cycle d + 2 or later. The store's SQ entry stays searchable
@@ -553,6 +561,17 @@ names a removed load. This is the one case in which an offered ``cmpN_`` or
 ``viol_`` can be withdrawn without a handshake. A completion or violation
 that is taken in cycle t itself is delivered.
 
+A removed completion behind the output register, the result of a load
+removed in L4 included, keeps its buffer entry and counts for ``ldN_ready``
+until it reaches the output register. It stays there for one cycle with
+``cmpN_valid`` low, so every later completion of that pipe waits one cycle
+for each such entry ahead of it.
+
+From the cycle in which it offers a flush, the core may withdraw an offered
+dispatch, load issue or commit beat, because the block keeps nothing of an
+offer that it has not taken. The core withdraws every such offer that names
+or retires an entry that the flush removes.
+
 5.6 Requests that meet
 ----------------------
 
@@ -598,6 +617,29 @@ corrected. Two bit errors in a half are detected and counted as
 uncorrectable. Each read that finds an error counts once, whether it serves
 the drain or a load pipe, and a read with both kinds counts as uncorrectable.
 
+The syndrome of a half is its recomputed check bits XOR the stored ones, and
+LAST_ERROR [22:16] holds it for the logged half. A syndrome of zero means no
+error. A single-bit error gives the column of its bit. Check bit i (ci in the
+table) has the column 1 << i, and the columns of the data bits of a half are
+given in the following table, where bit j is data bit j of the low half or
+data bit 32 + j of the high half. Every other syndrome is an uncorrectable
+error. The table is generated by ``scripts/ecc_table.py`` from the encoder.
+
+.. table:: SEC-DED syndrome of a single-bit error
+
+   ===  ========  ===  ========  ===  ========  ===  ========  ===  ========
+   Bit  Syndrome  Bit  Syndrome  Bit  Syndrome  Bit  Syndrome  Bit  Syndrome
+   ===  ========  ===  ========  ===  ========  ===  ========  ===  ========
+   0    0x07      8    0x19      16   0x26      24   0x1c      c0   0x01
+   1    0x0b      9    0x29      17   0x46      25   0x2c      c1   0x02
+   2    0x13      10   0x49      18   0x1a      26   0x34      c2   0x04
+   3    0x43      11   0x31      19   0x2a      27   0x54      c3   0x08
+   4    0x0d      12   0x51      20   0x4a      28   0x64      c4   0x10
+   5    0x15      13   0x61      21   0x32      29   0x38      c5   0x20
+   6    0x25      14   0x0e      22   0x52      30   0x58      c6   0x40
+   7    0x45      15   0x16      23   0x62      31   0x68
+   ===  ========  ===  ========  ===  ========  ===  ========  ===  ========
+
 6.2 Register map
 ----------------
 
@@ -636,37 +678,50 @@ following table.
                                                LAST_ERROR (section 6.3)
    ======  ==============  =====  ===========  ==========================================
 
+Bits outside these fields read 0, and writes to them are ignored. COUNT_CLEAR
+reads 0.
+
 ``reg_irq`` is high when a bit of IRQ_STATUS and the same bit of IRQ_ENABLE
 are both set. IRQ_STATUS bit 0 is set in every register cycle in which
 CE_THRESHOLD is not zero and CE_COUNT is at least CE_THRESHOLD. Bit 1 is set
 in every register cycle in which UE_COUNT is not zero. A bit cleared by a
 write while its condition holds is set again in the next cycle.
 
-Writing 1 to INJECT bit 0 arms one injection. The next store data write (D1)
-after the request has reached the core domain flips the INJECT_LOW and
-INJECT_HIGH bits of the encoded word in both banks, so both the drain and the
-forwarding port see the same error. The bit then clears. Flipping one bit of a
-half gives a corrected error on each read of that store, and two bits give an
-uncorrectable one. Writing INJECT while an injection is pending, or writing 0
-to it, has no effect.
+Writing 1 to INJECT bit 0 arms one injection. It is taken by the first store
+data write whose D1 is in or after the ``clk`` cycle that begins at the
+rising edge at which ``axil_bvalid`` of the INJECT write rises, as for
+COUNT_CLEAR (section 6.3). That write flips the bits that INJECT_LOW and
+INJECT_HIGH hold in its D1 cycle in the encoded word in both banks, so both
+the drain and the forwarding port see the same error. The bit then clears. A
+store data write that a flush removes in D0 or D1 does not take the
+injection, which stays pending. One removed in D2 has already taken it.
+Flipping one bit of a half gives a corrected error on each read of that
+store, and two bits give an uncorrectable one. Writing INJECT while an
+injection is pending, or writing 0 to it, has no effect.
 
 6.3 Error counts and log
 ------------------------
 
 Each drain read and each forwarding read that finds a corrected or an
 uncorrectable error (section 6.1) is one error here, so at most two errors
-are found in one ``clk`` cycle. Each error adds one to CE_COUNT or UE_COUNT,
-and each count stops at 0xFFFF. The counts and LAST_ERROR are held in the
-core domain. An error reaches CE_COUNT and UE_COUNT within two ``reg_clk``
-cycles of the read that found it.
+are found in one ``clk`` cycle. An error is found in the cycle after its
+SEC-DED correction, which is L5 for a forwarding read and c + 4 for the
+drain read of a store committed in cycle c and read at once. The forwarding
+read of a load that reaches L2 is made, checked and counted even if a flush
+removes the load afterwards. A load removed in L0 or L1 makes no read. Each
+error adds one to CE_COUNT or UE_COUNT, and each count stops at 0xFFFF. The
+counts and LAST_ERROR are held in the core domain. An error reaches CE_COUNT
+and UE_COUNT within two ``reg_clk`` cycles of the read that found it.
 
 LAST_ERROR logs the first error found after a core-domain reset or a count
 clear. A record of a corrected error (bit 9 = 0) is replaced by the first
 uncorrectable error, and a record of an uncorrectable error is kept until the
 next clear. Where the record takes one of two errors found in one cycle, it
-takes the uncorrectable one, or the drain's if both are of one kind. Bit 30 is
-set when an error is found that the record does not keep, or when a kept
-error is replaced. It stays set until the record is cleared, and it is 0
+takes the uncorrectable one, or the drain's if both are of one kind. For a
+read with errors in both halves, bits 10 and 22:16 give the half with the
+uncorrectable error, or the low half if both are of one kind. Bit 30 is set
+when an error is found that the record does not keep, or when a kept error
+is replaced. It stays set until the record is cleared, and it is 0
 whenever bit 31 is 0. The update of LAST_ERROR in a ``clk`` cycle without a
 clear is given in the following table.
 

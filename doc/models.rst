@@ -89,7 +89,8 @@ are listed in the following table.
    drain accepted at d                  cache reads of loads whose L0 is d + 2 or
                                         later, SQ search through L1 = d + 2
    age mask                             decoded in L0 from that cycle's SQ head
-   violation found in S1                held from S3, commit blocked from S2
+   violation found in S1                held from S3, commit blocked from S2, one
+                                        cycle earlier than the block (S3)
    ===================================  ===========================================
 
 3. Properties
