@@ -26,6 +26,12 @@ ECO1_FLOW    := $(ECO1)/flow
 ECO1_RESULTS := $(ECO1)/orfs/results/sky130hd/lsq/base
 ECO1_SOURCES := $(filter-out %.pyc,$(wildcard rtl/* model/* tb/*)) design.json
 
+# ECO 2: the injection handshake, on ECO 1's final database
+ECO2         := build/eco2
+ECO2_FLOW    := $(ECO2)/flow
+ECO2_RESULTS := $(ECO2)/orfs/results/sky130hd/lsq/base
+ECO2_PATCHES := eco/lsq_eco1.patch eco/lsq_eco2.patch
+
 # The flow's synthesis makes 1_2_yosys.v and 1_2_yosys.sdc by two rules with
 # one recipe, which a parallel make runs twice at once over one mem.json, so
 # every call of that Makefile runs serially
@@ -281,7 +287,7 @@ $(ECO1_RESULTS)/1_2_yosys.v: $(ECO1)/design.json flow/config.mk constraints/lsq_
 
 # One incremental round on the base's final database, with the netlist
 # change sourced after its snapshot
-$(ECO1_FLOW)/5_3_eco.odb: eco/lsq_eco1.tcl flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
+$(ECO1_FLOW)/5_3_eco.odb: eco/lsq_eco1.tcl eco/eco_edit.tcl flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
     scripts/spef_compare.py $(FLOW_BUILD)/6_final.odb
 	mkdir -p $(ECO1_FLOW)/logs
 	cp $(FLOW_BUILD)/6_final.odb $(ECO1_FLOW)/6_0_base.odb
@@ -297,6 +303,64 @@ $(ECO1_FLOW)/6_final.odb $(ECO1_FLOW)/6_final.gds $(ECO1_FLOW)/6_final.v &: flow
 	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) FLOW_BUILD=$(abspath $(ECO1_FLOW)) THREADS=$(THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/final.tcl 2>&1 | tee $(ECO1_FLOW)/logs/6_final.log
 	test -f $(ECO1_FLOW)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# ECO 2
+# ------------------------------------------------------------------------------
+
+.PHONY: eco2 eco2-copy eco2-synth
+
+eco2-copy:  $(ECO2)/design.json
+eco2-synth: $(ECO2_RESULTS)/1_2_yosys.v
+eco2:       $(ECO2_FLOW)/6_final.odb
+
+# Both patches, in order, on a copy of rtl/, model/ and tb/
+$(ECO2)/design.json: $(ECO2_PATCHES) scripts/eco_copy.py $(ECO1_SOURCES)
+	$(PYTHON) scripts/eco_copy.py $(addprefix --patch ,$(ECO2_PATCHES)) --out $(ECO2)
+
+$(ECO2_RESULTS)/1_2_yosys.v: $(ECO2)/design.json flow/config.mk constraints/lsq_func.sdc \
+    $(PLATFORM_BUILD)/sky130hd/config.mk
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO2)/orfs) \
+	  RTL_FILELIST=$(abspath $(ECO2)/files.f) NUM_CORES=$(THREADS) synth
+
+# One incremental round on ECO 1's final database, the block of release 1.2
+$(ECO2_FLOW)/5_3_eco.odb: eco/lsq_eco2.tcl eco/eco_edit.tcl flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
+    scripts/spef_compare.py $(ECO1_FLOW)/6_final.odb
+	mkdir -p $(ECO2_FLOW)/logs
+	cp $(ECO1_FLOW)/6_final.odb $(ECO2_FLOW)/6_0_base.odb
+	cp $(ECO1_FLOW)/scan_chains.tsv $(ECO2_FLOW)/scan_chains.tsv
+	ECO_FROM=6_0_base ECO_TO=5_3_eco ECO_PATCH=$(abspath eco/lsq_eco2.tcl) ECO_TAG=eco2_fix ECO_SLEW_SHARE=0.95 \
+	  PYTHON=$(PYTHON) ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) FLOW_BUILD=$(abspath $(ECO2_FLOW)) \
+	  THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl \
+	  2>&1 | tee $(ECO2_FLOW)/logs/5_3_eco.log
+	test -f $@
+
+$(ECO2_FLOW)/6_final.odb $(ECO2_FLOW)/6_final.gds $(ECO2_FLOW)/6_final.v &: flow/final.tcl flow/stream.py \
+    flow/extract.tcl flow/picture.py $(ECO2_FLOW)/5_3_eco.odb
+	ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) FLOW_BUILD=$(abspath $(ECO2_FLOW)) THREADS=$(THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/final.tcl 2>&1 | tee $(ECO2_FLOW)/logs/6_final.log
+	test -f $(ECO2_FLOW)/6_final.gds
+
+VIEWS_ECO2   ?= build/views_eco2
+ECO2_PICTURE ?= $(VIEWS_ECO2)/lsq_eco2.png
+
+.PHONY: views-eco2 check-views-eco2 picture-eco2 clock-report-eco2
+
+views-eco2: $(ECO2_FLOW)/6_final.odb flow/views.tcl
+	$(MAKE) --no-print-directory -o $(ECO2_FLOW)/6_final.odb FLOW_BUILD=$(ECO2_FLOW) VIEWS=$(VIEWS_ECO2) views
+
+check-views-eco2:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO2_FLOW) VIEWS=$(VIEWS_ECO2) check-views
+
+# The second ECO's cells ringed
+picture-eco2: $(ECO2_FLOW)/6_final.odb flow/picture.py
+	mkdir -p $(dir $(ECO2_PICTURE))
+	klayout -zz -r flow/picture.py -rd layout=$(ECO2_FLOW)/6_final.def -rd lefs=$(PICTURE_LEFS) \
+	  -rd png=$(ECO2_PICTURE) -rd width=900 -rd 'mark=^u_(ecc_log|regs)/eco2_|^eco2_fix'
+
+clock-report-eco2: $(ECO2_FLOW)/6_final.odb flow/clock_report.tcl
+	$(call clock_report,$(ECO2_FLOW))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -325,7 +389,7 @@ ci-flow: check-cells-catches synth check-cells global-place check-place check-fl
 # Verification (bench, model)
 # ------------------------------------------------------------------------------
 
-.PHONY: bench model function function-eco1 ci
+.PHONY: bench model function function-eco1 function-eco2 ci
 
 # Testbench runs
 bench:
@@ -343,8 +407,11 @@ function:
 function-eco1: $(ECO1)/design.json
 	signoff run signoff/lsq_eco1.toml --only design,bench,coverage,mutants --out build/signoff/function_eco1
 
+function-eco2: $(ECO2)/design.json
+	signoff run signoff/lsq_eco2.toml --only design,bench,coverage,mutants --out build/signoff/function_eco2
+
 # CI test command
-ci: function function-eco1 ci-flow ci-early
+ci: function function-eco2 ci-flow ci-early
 
 # ------------------------------------------------------------------------------
 # Sign-off (signoff)
@@ -357,6 +424,7 @@ OWN_CHECKS ?= check-scan check-xprop check-hold-share check-utilization check-ce
 
 SIGNOFF_OUT ?= build/signoff/lsq
 SIGNOFF_ECO1_OUT ?= build/signoff/lsq_eco1
+SIGNOFF_ECO2_OUT ?= build/signoff/lsq_eco2
 FEED_SIGNOFF ?= $(SIGNOFF_OUT)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
@@ -367,12 +435,17 @@ ECO1_CHECKS = FINAL_ODB=$(ECO1_FLOW)/6_final.odb FINAL_NETLIST=$(ECO1_FLOW)/6_fi
               SCAN_CHAINS=$(ECO1_FLOW)/scan_chains.tsv XPROP_FILELIST=$(ECO1)/files.f \
               OWN_BUILD=build/ownchecks_eco1
 
-# The command's verdict and every own check decide the exit status
-# together, for the base and for the ECO. The two halves can run side by
-# side (make -j2 signoff).
-signoff: signoff-base signoff-eco1
+ECO2_CHECKS = FINAL_ODB=$(ECO2_FLOW)/6_final.odb FINAL_NETLIST=$(ECO2_FLOW)/6_final.v \
+              SCAN_CHAINS=$(ECO2_FLOW)/scan_chains.tsv XPROP_FILELIST=$(ECO2)/files.f \
+              OWN_BUILD=build/ownchecks_eco2
 
-.PHONY: signoff-base signoff-eco1
+# The command's verdict and every own check decide the exit status
+# together, for the base and for the block handed over, ECO 2's. The two
+# halves can run side by side (make -j2 signoff). ECO 1's block is built as
+# the start of ECO 2, and signoff-eco1 signs it off alone.
+signoff: signoff-base signoff-eco2
+
+.PHONY: signoff-base signoff-eco1 signoff-eco2
 
 signoff-base: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds power-sources
 	status=0; \
@@ -390,6 +463,15 @@ signoff-eco1: $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_FLOW)/6_final.odb $(ECO1_FLOW)/
 	  $(MAKE) --no-print-directory $(ECO1_CHECKS) $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report-eco1 || status=1; \
+	exit $$status
+
+signoff-eco2: $(ECO2_RESULTS)/1_2_yosys.v $(ECO2_FLOW)/6_final.odb $(ECO2_FLOW)/6_final.gds power-sources
+	status=0; \
+	signoff run signoff/lsq_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO2_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO2_CHECKS) $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory clock-report-eco2 || status=1; \
 	exit $$status
 
 # Rewrites the feed points in signoff/lsq.toml from the power grid stage

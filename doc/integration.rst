@@ -603,3 +603,10 @@ number. An error found in the cycle of the clear is kept in the new counts
 and record, so the next read shows it. An error found after the read and
 before that cycle is cleared with the counts, so the driver should write
 COUNT_CLEAR right after the read.
+
+A self-test arms an injection by writing INJECT_LOW and INJECT_HIGH and
+then 1 to INJECT, and polls INJECT until it reads 0, which it does once a
+store data write has taken the injection. A write of 1 to INJECT while the
+core domain is in reset has no effect, and either reset cancels a pending
+injection, so INJECT reads 0 after a reset and the self-test arms again
+once the core domain is out of reset (interface, "Resets").

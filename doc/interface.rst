@@ -106,20 +106,31 @@ A reset of the core domain alone empties both queues, every pipeline, the
 completion buffers, the held violation and the drain queue. Pointers return
 to entry 0 with the wrap bit clear. The ECC counters and the error log, which
 are kept in the core domain, read as zero. A pending error injection is
-cancelled. The register domain keeps running, and its registers keep their
-values.
+cancelled at the first edge of the reset. A write of 1 to INJECT while the
+core domain is in reset has no effect, and INJECT reads 0 then. An injection
+or a count clear whose ``axil_bvalid`` rises at or after the edge at which
+the core domain leaves reset is kept. The register domain keeps running, and
+its registers keep their values.
 
 A reset of the register domain alone returns every register to its reset
 value, cancels a pending injection and ends any AXI4-Lite transfer in
 progress (a master must start again after the reset). The core domain keeps
-running and carries no error injection during that reset. The ECC counts and
-LAST_ERROR are core-domain state, so a register-domain reset does not clear
-them, and errors found during it are counted.
+running and carries no error injection during that reset, so no store data
+write whose D1 lies in it takes one. A count clear is not taken during it
+either, which drops a clear whose ``axil_bvalid`` rises at the edge at which
+the register domain enters reset. The ECC counts and LAST_ERROR are
+core-domain state, so a register-domain reset does not clear them, and
+errors found during it are counted.
 
 A register that crosses between the domains changes only on its sender's
 clock edge and has a synchronous reset from its sender's synchronized reset.
-The receiver ignores it while its registered copy of the sender's reset is
-asserted.
+The register domain ignores the counts and LAST_ERROR while its registered
+copy of the core domain's reset is asserted. The injection and clear
+requests cross as toggles, which the core domain ignores from the edge at
+which the register domain enters reset, by that domain's synchronized reset.
+While the core domain is in reset its copies of the toggles follow them, so
+a request made before or during that reset is dropped and one made after it
+is kept.
 
 2.3 Modes
 ---------

@@ -351,19 +351,25 @@ Each SQ and LQ entry has its own clock gate, an ``sdlclkp_4`` behind
 gates at 24 entries (80 in run P5).
 
 ``lsq_ecc_log`` counts every ECC error that a drain or forwarding read finds
-and keeps one error record in LAST_ERROR. Release 1.2 changes the record, as a
-functional ECO on the signed-off block of release 1.1. The record holds the
-first error found after a core-domain reset or a count clear, and an
-uncorrectable error replaces a record of a corrected one. Bit 30 of the
-record is set when an error is dropped or replaces the record. An error
-found in the cycle of a count clear is counted and logged, and the counts
-restart from that cycle's errors. The clear request is also masked by the
-register domain's reset state, because a register-domain reset returns the
-clear toggle to zero one cycle before ``reg_in_reset`` rises in the core
-domain. Release 1.1 kept the last error, lost an error found in the cycle of
-a clear, and took that cycle of a register-domain reset for a clear when the
-toggle was high. The rules are given in section
-"Error counts and log" of the interface specification.
+and keeps one error record in LAST_ERROR. The record holds the first error
+found after a core-domain reset or a count clear, and an uncorrectable error
+replaces a record of a corrected one. Bit 30 of the record is set when an
+error is dropped or replaces the record. An error found in the cycle of a
+count clear is counted and logged, and the counts restart from that cycle's
+errors. The rules are given in section "Error counts and log" of the
+interface specification.
+
+The injection and clear requests cross from ``lsq_regs`` as toggles, which
+only the register domain's own reset returns to zero. The core domain keeps
+a copy of each (``inject_ack_toggle``, ``clear_seen``), and a request is
+pending while toggle and copy differ. ``clear_seen`` takes the clear toggle in
+every cycle, and ``inject_ack_toggle`` takes the injection toggle while
+either domain is in reset. The register domain's synchronized reset masks
+both requests from the edge at which that domain enters reset, two ``clk``
+edges before the toggles clear. INJECT
+reads the toggle XOR the acknowledge, masked by the core domain's
+synchronized reset, which cancels a pending injection a cycle before the
+acknowledge follows.
 
 4. Pipelines
 ============

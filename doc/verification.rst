@@ -227,18 +227,21 @@ given in the following table.
                            handshake
    ======  ==============  ====================================================
 
-3.6 Error log of release 1.2
-----------------------------
+3.6 Error log and injection
+---------------------------
 
-Release 1.2 is a functional ECO, so its testbench is a patch in ``eco/`` that
-make applies to a copy in ``build/eco1/`` together with the RTL and model
-change. The patched bench checks CE_COUNT, UE_COUNT and LAST_ERROR by the
-rules of the interface specification, section "Error counts and log". It
-keeps twelve runs, since the run ``registers`` (``+test=registers``) takes
-the place of ``axil``. That run repeats the register scenario of ``axil`` and
-then the directed cases of ``error_log`` (``+test=error_log``), which are
-given in the following table. Each case reads the registers over AXI4-Lite
-and compares whole 32-bit values.
+The error log and the injection handshake are functional ECOs on the
+signed-off block, so their testbench is in the patches in ``eco/`` that make
+applies, in order, to a copy in ``build/eco2/`` together with the RTL and
+model change. The patched bench checks CE_COUNT, UE_COUNT, LAST_ERROR and
+INJECT by the rules of the interface specification, sections "Resets",
+"Register map" and "Error counts and log". It keeps twelve runs, since the
+run ``registers`` (``+test=registers``) takes the place of ``axil``. That run
+repeats the register scenario of ``axil``, then the directed cases of
+``error_log`` (``+test=error_log``), given in the first of the following
+tables, and then those of ``inject_reset`` (``+test=inject_reset``, with
+``+group=N`` for one group), given in the second. Each case reads the
+registers over AXI4-Lite and compares whole 32-bit values.
 
 .. table:: Directed cases, ``error_log`` run
 
@@ -266,6 +269,35 @@ reset returned the clear toggle to zero one cycle before the core domain saw
 ``reg_in_reset``, which cleared the counts and the record. The ECO masks the
 clear request with the register domain's reset state as well (design review,
 DR-23).
+
+The injection cases sweep each reset edge cycle by cycle, as given in the
+following table. An ``inject_reset`` miss prints ``BENCH FAIL`` and the run
+goes on, so that one run lists every failing case.
+
+.. table:: Directed cases, ``inject_reset`` run
+
+   =====  =====================================================================
+   Group  Checks
+   =====  =====================================================================
+   1      an arm at each ``reg_clk`` edge from r - 8 to r + 8 around the edge
+          r + 2 at which the core domain leaves reset: INJECT after the arm
+          and before the next store, and CE_COUNT, UE_COUNT and LAST_ERROR
+          after that store's drain (arms from r + 2 on are kept, earlier ones
+          have no effect)
+   2      INJECT read with its address taken at each edge of the first eight
+          of a core-domain reset, after an odd and an even number of
+          consumed injections, in four phases (every read is 0)
+   3      a store data write with its D1 in each cycle from x - 1 to x + 7
+          around the edge x + 4 at which the register domain enters reset,
+          with an injection pending (D1 before x + 4 takes it, D1 from x + 4
+          on does not), and a clean store after the release
+   =====  =====================================================================
+
+Run on the release 1.2 RTL, ``registers`` fails 16 checks: the arms at r + 2
+and r + 4 are dropped, INJECT reads 1 at four read edges after one consumed
+injection, and the writes with D1 in x + 4 and x + 5 take the injection
+(``RTL_DIR`` set to the release 1.2 copy, ``tb/run.sh +test=registers``).
+Each group fails alone as well (8, 4 and 4 checks).
 
 Run on the release 1.1 RTL, ``error_log`` fails at its first case
 (``BENCH FAIL cycle 383: first error kept over a second: LAST_ERROR reads

@@ -36,7 +36,7 @@ set begin "# feed points: begin (make power-sources)"
 set end   "# feed points: end"
 
 # The base and the ECO are fed alike
-foreach config [list $lsq_root/signoff/lsq.toml $lsq_root/signoff/lsq_eco1.toml] {
+foreach config [list $lsq_root/signoff/lsq.toml $lsq_root/signoff/lsq_eco1.toml $lsq_root/signoff/lsq_eco2.toml] {
   set file [open $config]
   set text [read $file]
   close $file

@@ -16,7 +16,8 @@ COPIED = ("rtl", "model", "tb", "design.json")
 
 def main():
     parser = argparse.ArgumentParser(description="Patched copy of the RTL, model and testbench")
-    parser.add_argument("--patch", required=True, help="patch of rtl/, model/, tb/ and design.json")
+    parser.add_argument("--patch", required=True, action="append",
+                        help="patch of rtl/, model/, tb/ and design.json, applied in the order given")
     parser.add_argument("--out", required=True, help="folder of the copy, from the root")
     args = parser.parse_args()
 
@@ -35,16 +36,17 @@ def main():
             shutil.copy2(source, target)
 
     # A hunk that does not apply stops the copy
-    with open(ROOT / args.patch) as patch:
-        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(out)],
-                                stdin=patch, capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0:
-        print(result.stderr, end="")
-        sys.exit(f"eco_copy: {args.patch} does not apply")
-    rejects = list(out.rglob("*.rej")) + list(out.rglob("*.orig"))
-    if rejects:
-        sys.exit(f"eco_copy: rejected hunks in {', '.join(str(path) for path in rejects)}")
+    for name in args.patch:
+        with open(ROOT / name) as patch:
+            result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(out)],
+                                    stdin=patch, capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="")
+            sys.exit(f"eco_copy: {name} does not apply")
+        rejects = list(out.rglob("*.rej")) + list(out.rglob("*.orig"))
+        if rejects:
+            sys.exit(f"eco_copy: rejected hunks in {', '.join(str(path) for path in rejects)}")
 
     # File list from the root, for synthesis and the four-state check
     prefix = Path(args.out)
@@ -57,7 +59,7 @@ def main():
     design["bench"]["files"] = [str(prefix / name) for name in design["bench"]["files"]]
     design["model"] = str(prefix / design["model"])
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"eco_copy: {args.patch} applied to a copy in {args.out}")
+    print(f"eco_copy: {', '.join(args.patch)} applied to a copy in {args.out}")
 
 
 if __name__ == "__main__":
