@@ -330,7 +330,7 @@ $(ECO2_FLOW)/5_3_eco.odb: eco/lsq_eco2.tcl eco/eco_edit.tcl flow/eco.tcl flow/ec
 	mkdir -p $(ECO2_FLOW)/logs
 	cp $(ECO1_FLOW)/6_final.odb $(ECO2_FLOW)/6_0_base.odb
 	cp $(ECO1_FLOW)/scan_chains.tsv $(ECO2_FLOW)/scan_chains.tsv
-	ECO_FROM=6_0_base ECO_TO=5_3_eco ECO_PATCH=$(abspath eco/lsq_eco2.tcl) ECO_TAG=eco2_fix ECO_SLEW_SHARE=0.95 \
+	ECO_FROM=6_0_base ECO_TO=5_3_eco ECO_PATCH=$(abspath eco/lsq_eco2.tcl) ECO_TAG=eco2_fix ECO_SLEW_SHARE=0.95 ECO_SIZING=0 \
 	  PYTHON=$(PYTHON) ORFS_RESULTS=$(abspath $(ORFS_RESULTS)) FLOW_BUILD=$(abspath $(ECO2_FLOW)) \
 	  THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl \
 	  2>&1 | tee $(ECO2_FLOW)/logs/5_3_eco.log

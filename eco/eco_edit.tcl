@@ -181,8 +181,8 @@ proc eco_remove_unloaded {names} {
 # ------------------------------------------------------------------------------
 
 # Each new cell moves to the mean of the cells and ports on its nets, four
-# times over, so that the new wires stay short; the round then legalizes
-# them with every other cell locked
+# times over unless told otherwise, so that the new wires stay short. The
+# round then legalizes them with every other cell locked.
 proc eco_neighbours {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
@@ -196,9 +196,9 @@ proc eco_neighbours {inst} {
   return $points
 }
 
-proc eco_settle {} {
+proc eco_settle {{passes 4}} {
   global eco_cells
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     foreach inst $eco_cells {
       set points [eco_neighbours $inst]
       if {![llength $points]} continue

@@ -280,4 +280,6 @@ foreach iterm $read_loads {
 # Placement
 # ------------------------------------------------------------------------------
 
-eco_settle
+# Each new gate stays beside the gate or register that it feeds, since its
+# other nets are reset and toggle nets that span the block
+eco_settle 0

@@ -59,9 +59,10 @@ proc misses {stage} {
 }
 
 # The second round sizes for setup only when the first round's sizing gained
-# on the new extraction
-set sizing 1
-if {$eco_round == 2 && [info exists ::env(ECO_FIRST_SETUP)]} {
+# on the new extraction. A change of function that keeps every start cell
+# as it was sets ECO_SIZING to 0, and its rounds size nothing.
+set sizing [expr {[info exists ::env(ECO_SIZING)] ? $::env(ECO_SIZING) : 1}]
+if {$sizing && $eco_round == 2 && [info exists ::env(ECO_FIRST_SETUP)]} {
   set gain [expr {[worst_slack $slow_corner max] - $::env(ECO_FIRST_SETUP)}]
   if {$gain < 0.001} {
     set sizing 0
