@@ -448,17 +448,21 @@ chip's copy of the kit. The Liberty views model the functional mode only.
 The SRAM has a typical timing view only, so every macro-based figure in the
 timing views is an estimate, and the sign-off report marks it as such.
 
+The views of release 1.2.1 are those of run V9, written by ``make
+views-eco2`` into ``build/views_eco2/`` from the second ECO's final database
+of run R25, which is the block that is handed over. ``make
+check-views-eco2`` found no difference in the 832 pins of the LEF, and the
+largest arc difference of the Liberty views from flat timing was 4.00 ps at
+ss_100C_1v60, 3.62 ps at tt_025C_1v80 and 2.92 ps at ff_n40C_1v95, against
+a limit of 10 ps. The ECOs add no port and change no pin, so the
+LEF view keeps the pins of release 1.1, and the changes are seen by software
+only (section 11).
+
 The views of release 1.2 are those of run V8, written by ``make
-views-eco1`` into ``build/views_eco1/`` from the ECO's final database of
-run R18, which is the block that is handed over. ``make check-views-eco1``
-found no difference in the 832 pins of the LEF, and the largest arc
-difference of the Liberty views from flat timing was 4.00 ps at
-ss_100C_1v60, 3.62 ps at tt_025C_1v80 and 2.91 ps at ff_n40C_1v95, the same
-as for release 1.1. The ECO adds no port and changes no pin, so the LEF
-view keeps the pins of release 1.1, and the register change is seen by
-software only (section 11). In R18 the views were written with the release
-commit's ``make views`` pointed at the ECO's flow folder, which is what
-``make views-eco1`` runs.
+views-eco1`` from the first ECO's final database of run R18. ``make
+check-views-eco1`` found no difference in the 832 pins of the LEF, and the
+largest arc difference of the Liberty views from flat timing was 4.00 ps at
+ss_100C_1v60, 3.62 ps at tt_025C_1v80 and 2.91 ps at ff_n40C_1v95.
 
 The views of release 1.1 are those of run V7, written by ``make views`` from
 the final database of run R15. ``make check-views`` found no difference in

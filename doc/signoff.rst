@@ -15,89 +15,85 @@ store data in two banks of three SRAM macros. It is hardened flat on
 sky130hd, restricted to the foundry's approved cells, at 79 MHz, in an
 L-shaped die of 3,060 x 1,530 um.
 
-Release 1.2 is the block of run R18, a fresh clone of commit d2805d0 built
-in an empty folder by one ``make -j2 signoff SIGNOFF_FLAGS=--record
+Release 1.2.1 is the block of run R25, a fresh clone of commit ee274c1
+built in an empty folder by one ``make -j2 signoff SIGNOFF_FLAGS=--record
 THREADS=8``. The make builds the base (the flow of release 1.1 with setup
-repair at global route aimed at +0.1 ns) and then the ECO of the error log
-on the base's final database, and it runs the sign-off command with its
-configurations ``signoff/lsq.toml`` (the base, run S25) and
-``signoff/lsq_eco1.toml`` (the ECO, run S26), the project's own checks and
-the clock report on both. S27 and S28 are the release runs
-(``signoff run ... --release``) of the two configurations on the same
-databases. The block that is handed over is the ECO's.
+repair at global route aimed at +0.1 ns), the first ECO (the error log of
+release 1.2) on the base's final database, and the second ECO (the
+injection and clear requests across resets) on the first ECO's final
+database. It runs the sign-off command with its configurations
+``signoff/lsq.toml`` (the base, run S34) and ``signoff/lsq_eco2.toml`` (the
+second ECO, run S35), the project's own checks and the clock report on
+both. S36 and S37 are the release runs (``signoff run ... --release``) of
+the two configurations on the same databases. The block that is handed over
+is the second ECO's.
 
-``lsq_eco1`` includes the same locked limits as ``lsq``. It reads the
-patched copy's design, bench and synthesis from ``build/eco1``, and its
-``[frozen]`` table starts from the base's final database and keeps the
-ports, pins, pin order, outline, placement and clock tree. The new register
-``u_ecc_log/last_error[30]`` (a new clock sink) and the three gates of the
-old clear request that the change removes are its only exceptions. Its
-goals bound the cells added at 100 and the nets rerouted at 400, from the
-52 cells and nets of the change and the trials of the round.
+``lsq_eco2`` includes the same locked limits as ``lsq``. It reads the copy
+patched by both ECOs' patches, its bench and its synthesis from
+``build/eco2``, and its ``[frozen]`` table starts from the first ECO's final
+database and keeps the ports, pins, pin order, outline, placement and clock
+tree. The four gates that the change leaves without a load are its only
+exceptions. Its goals bound the cells added at 20 and the nets rerouted at
+150, from the 3 cells of the change and the trials of its round.
 
-Release 1.1 (run R15, commit 8d55e45, S18 and S19) and release 1.0 (run
-R10, commit 8a5cc25, SIGNOFF OPEN) are the earlier releases. Section 2 gives
-the verdicts and main figures of release 1.2. The per-check tables of
-sections 3 to 5 are those of release 1.1 (S19 and R15), whose checks and
-items release 1.2 repeats; the records of the runs give the changes.
+Release 1.2 (run R18, commit d2805d0, S25 to S28), release 1.1 (run R15,
+commit 8d55e45, S18 and S19) and release 1.0 (run R10, commit 8a5cc25,
+SIGNOFF OPEN) are the earlier releases. The base of release 1.2.1 is R18's,
+rebuilt with the same figures. Section 2 gives the verdicts and main figures
+of release 1.2.1. The per-check tables of sections 3 to 5 are those of
+release 1.1 (S19 and R15), whose checks and items release 1.2.1 repeats; the
+records of the runs give the changes.
 
 2. Verdict
 ==========
 
-The four runs of release 1.2 ended with the following verdicts.
+The four runs of release 1.2.1 ended with the following verdicts.
 
 .. code-block:: text
 
-   S25: SIGNOFF PASS lsq: 30 passed; not applicable: frozen, rebuilt, levels, record
-   S26: SIGNOFF PASS lsq_eco1: 31 passed; not applicable: rebuilt, levels, record
-   S27: SIGNOFF PASS lsq: 31 passed; not applicable: frozen, rebuilt, levels
-   S28: SIGNOFF PASS lsq_eco1: 32 passed; not applicable: rebuilt, levels
+   S34: SIGNOFF PASS lsq: 30 passed; not applicable: frozen, rebuilt, levels, record
+   S35: SIGNOFF PASS lsq_eco2: 31 passed; not applicable: rebuilt, levels, record
+   S36: SIGNOFF PASS lsq: 31 passed; not applicable: frozen, rebuilt, levels
+   S37: SIGNOFF PASS lsq_eco2: 32 passed; not applicable: rebuilt, levels
 
 Both blocks are signed off, with an empty pending list. The release runs
 compared their figures with those that the make's runs wrote to
-``runs/signoff.csv`` (17 items each). For the ECO the ``frozen`` check
-passed with its four exceptions, and ``goals`` with 56 cells added and 161
-nets rerouted against the bounds of 100 and 400. Setup and hold are met at
-every corner in both modes. The least setup slack is +0.136 ns in the base
-and +0.133 ns in the ECO, and the least hold slack +0.048 ns in both, at
-ss_100C_1v60 and ff_n40C_1v95.
+``runs/signoff.csv``. For the second ECO the ``frozen`` check passed with
+its four exceptions and no other change, and ``goals`` with 3 cells added
+and 22 nets rerouted against the bounds of 20 and 150. Setup and hold are
+met at every corner in both modes. The least setup slack is +0.136 ns in
+the base and +0.133 ns in the second ECO's block, and the least hold slack
++0.048 ns in both, at ss_100C_1v60 and ff_n40C_1v95.
 
-The main figures of the base and of the ECO are given in the following
-table, with release 1.1 for comparison.
+The main figures of the base and of the second ECO's block are given in
+the following table, with release 1.2's block for comparison.
 
-.. table:: Main figures of release 1.2
+.. table:: Main figures of release 1.2.1
 
    ==================================  ===============  ===============  ===============
-   Figure                              Release 1.1      Base (S25)       ECO (S26)
-                                       (S19)
+   Figure                              Release 1.2      Base (S34)       ECO 2 (S35)
+                                       (S26)
    ==================================  ===============  ===============  ===============
-   setup slack, ss_100C_1v60           +0.077 ns        +0.136 ns        +0.133 ns
-   hold slack, ff_n40C_1v95            +0.044 ns        +0.048 ns        +0.048 ns
-   port skew, ss_100C_1v60             0.467 ns         0.472 ns         0.472 ns
-   worst register clock slew, tt       104.96 ps        103.10 ps        103.10 ps
-   worst slew, ss_100C_1v60            0.670 ns         0.663 ns         0.663 ns
-   worst SRAM read-data load           23.53 fF         24.10 fF         24.10 fF
-   worst output-port slew              0.673 ns         0.664 ns         0.664 ns
-   power on the workload               123.5 mW         123.5 mW         123.6 mW
+   setup slack, ss_100C_1v60           +0.133 ns        +0.136 ns        +0.133 ns
+   hold slack, ff_n40C_1v95            +0.048 ns        +0.048 ns        +0.048 ns
+   port skew, ss_100C_1v60             0.472 ns         0.472 ns         0.472 ns
+   worst register clock slew, tt       103.10 ps        103.10 ps        103.10 ps
+   worst slew, ss_100C_1v60            0.663 ns         0.663 ns         0.663 ns
+   power on the workload               123.6 mW         123.5 mW         123.6 mW
    static IR drop                      0.42%            0.42%            0.42%
-   cell area (sign-off)                612,251 um2      612,645 um2      613,261 um2
-   registers                           7,758            7,758            7,759
-   synthesized cells                   51,205           51,205           51,167
-   cells added, removed                                                  56, 3
-   cells resized, moved                                                  0, 0
-   nets rerouted                                                         161
+   cell area (sign-off)                613,261 um2      612,645 um2      613,269 um2
+   registers                           7,759            7,758            7,759
+   synthesized cells                   51,167           51,205           51,200
+   cells added, removed                56, 3                             3, 4
+   cells resized, moved                0, 0                              0, 0
+   nets rerouted                       161                               22
    ==================================  ===============  ===============  ===============
 
-The worst output-port slew and the worst SRAM read-data load were read on
-each final database and its extraction at ss_100C_1v60 (run M1, an
-OpenROAD session with the flow's views), since the sign-off command gives
-neither by itself. The ECO loses 3.1 ps of setup on the base's own worst
-path, from ``flush_sq_index[1]`` to the clock gate of store entry 16, which
-the change does not touch. 1.1 ps of it is the mean core-clock arrival, to
-which the port budgets refer, moving later with the new sink and the
-rerouted wires (3.8464 ns to 3.8475 ns). Hold moves by 0.02 ps. The ECO
-adds one register and changes the synthesized cell count of the patched
-copy, whose synthesis is only the reference for equivalence.
+The second ECO's worst setup path is the base's own, from
+``flush_sq_index[1]`` to the clock gate of store entry 16, which neither
+change touches. The second ECO adds no register and no clock sink, and its
+synthesized cell count is that of the patched copy, whose synthesis is only
+the reference for equivalence.
 
 3. Checks of the sign-off command
 =================================
@@ -527,32 +523,35 @@ following table.
 The project's own checks cover the targets that the sign-off command does
 not measure. ``make signoff`` runs them right after the command, whatever
 its verdict, and fails if the command or any own check fails. The figures of
-the make of run S18, on the final database and netlist of R15 that S19 also
-judged, are given in the following table.
+the make of run R25, on the final database, netlist and patched RTL of the
+second ECO that S35 and S37 also judged, are given in the following table.
 
-.. table:: Own checks in the make of run S18
+.. table:: Own checks of the second ECO's block in the make of run R25
 
    =================  ==========  ======  ==========================================  ============  ======
    Target             Mode        Corner  Figure                                      Limit         Result
    =================  ==========  ======  ==========================================  ============  ======
-   check-scan         scan_shift          8 chains, 7758 of 7758 flops, 0 mismatches  0 mismatches  pass
+   check-scan         scan_shift          8 chains, 7759 of 7759 flops, 0 mismatches  0 mismatches  pass
    check-xprop        func                0 unknown outputs in 978 core cycles        0 unknown     pass
-   check-hold-share                       2.27%, 2737 buffers, 13698 of 602219 um2    under 8%      pass
+   check-hold-share                       2.27%, 2737 buffers, 13698 of 603087 um2    under 8%      pass
    check-utilization                      52.2% of the L core                         at most 62%   pass
-   check-cells-final                      0 excluded of 321258 kit instances          0 excluded    pass
+   check-cells-final                      0 excluded of 321388 kit instances          0 excluded    pass
    =================  ==========  ======  ==========================================  ============  ======
 
-``check-scan`` shifts 7802 bits through every chain at 40 ns, with
+``check-scan`` shifts 7817 bits through every chain at 40 ns, with
 ``test_mode`` and ``scan_enable`` high, in a simulation of the final netlist
-on logic models of the cells without delays. Chains 0 to 6 hold 970 flops
-and chain 7 holds 968, as in the flow's chain table. ``check-xprop``
-simulates the RTL with four-state logic through 978 core cycles, 976
-register cycles and 14 transfers. ``check-utilization`` counts the standard
-cells (602219 um2), the taps (36032 um2) and the macros (1144275 um2) over
-the 3415215 um2 of the L core. The command's ``utilisation_pct`` of 39.1%
-counts over the bounding box instead. The hold buffers are all ``clkbuf_2``,
-because no delay cell is approved. Every own check passed, and the make of
-S18 reported no error.
+on logic models of the cells without delays. ``check-xprop`` simulates the
+RTL patched by both ECOs with four-state logic through 978 core cycles, 976
+register cycles and 14 transfers, and samples every valid, ready,
+interrupt and scan output, ``cmt_store_ready`` included.
+``check-utilization`` counts the standard cells (603087 um2), the taps
+(36032 um2) and the macros (1144275 um2) over the 3415215 um2 of the L core.
+The command's ``utilisation_pct`` of 39.1% counts over the bounding box
+instead. The hold buffers are all ``clkbuf_2``, because no delay cell is
+approved. The base's own checks in the same make passed with 7802 bits and 0
+mismatches, 0 unknown outputs, 2.27% of hold buffers, 52.2% and 0 excluded
+of 321331 instances. Every own check passed, and the make of R25 reported no
+error.
 
 5. Clock report
 ===============
@@ -692,8 +691,8 @@ the macros either.
 ===============
 
 The pending list is empty. Commit 8d55e45 removes ``signoff/pending``, so
-S18 and S19 could hold no item open, and every item that they judged passed
-on its own figure.
+S34 to S37, like S18 and S19, could hold no item open, and every item that
+they judged passed on its own figure.
 
 8. Not run
 ==========

@@ -444,20 +444,22 @@ both later resets.
                ``axil_arready``, ``axil_rvalid``, ``reg_irq``
    ==========  ================================================================
 
-The check passed on the RTL of commit 1552eb9 (``make check-xprop``) and on
+The check passed on the RTL of commit 1552eb9 (``make check-xprop``), on
 release 1.2's patched copy (``make check-xprop
-XPROP_FILELIST=build/eco1/files.f``), with the figures in the following
-table.
+XPROP_FILELIST=build/eco1/files.f``) and, in the make of run R25, on the base
+and on release 1.2.1's copy patched by both ECOs, with the figures in the
+following table.
 
 .. table:: Four-state check results
 
-   ============  ===========  ===============  =========  ========  ======
-   RTL           Core cycles  Register cycles  Transfers  Unknown   Result
-                                                          samples
-   ============  ===========  ===============  =========  ========  ======
-   base          978          976              14         0         pass
-   release 1.2   978          976              14         0         pass
-   ============  ===========  ===============  =========  ========  ======
+   =============  ===========  ===============  =========  ========  ======
+   RTL            Core cycles  Register cycles  Transfers  Unknown   Result
+                                                           samples
+   =============  ===========  ===============  =========  ========  ======
+   base           978          976              14         0         pass
+   release 1.2    978          976              14         0         pass
+   release 1.2.1  978          976              14         0         pass
+   =============  ===========  ===============  =========  ========  ======
 
 7. Continuous integration
 =========================

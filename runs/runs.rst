@@ -120,6 +120,16 @@ R22    2b1ef07   24    clock tree          -0.097    -0.115     +0.090    n/a   
 R23    2b1ef07   24    final, base         +0.213    0          +0.053    0         0       63,382   571,533     c5_clock_tree.rst
 S31    2b1ef07   24    sign-off, base      +0.208    0          +0.049    0         0       63,382   581,127     c5_clock_tree.rst
 C17    2b1ef07   24    clock tree trial    n/a       n/a        n/a       n/a       n/a     n/a      n/a         c5_clock_tree.rst
+R24    2b1ef07   24    final, R18 rebuilt  +0.135    0          +0.049    0         0       66,670   602,503     r25_release.rst
+E15    eco2      24    ECO 2 trial         +0.127    0          +0.049    0         0       66,723   603,108     r25_release.rst
+E16    eco2      24    ECO 2 trial         +0.128    0          +0.049    0         0       66,722   603,087     r25_release.rst
+S33    eco2      24    sign-off, ECO 2     +0.133    0          +0.048    0         0       66,722   613,269     r25_release.rst
+R25    eco2      24    release 1.2.1       +0.128    0          +0.049    0         0       66,722   603,087     r25_release.rst
+S34    2b1ef07   24    sign-off, base      +0.136    0          +0.048    0         0       66,670   612,645     r25_release.rst
+S35    eco2      24    sign-off, ECO 2     +0.133    0          +0.048    0         0       66,722   613,269     r25_release.rst
+S36    2b1ef07   24    release, base       +0.136    0          +0.048    0         0       66,670   612,645     r25_release.rst
+S37    eco2      24    release, ECO 2      +0.133    0          +0.048    0         0       66,722   613,269     r25_release.rst
+V9     eco2      24    views of ECO 2      n/a       n/a        n/a       n/a       n/a     n/a      n/a         r25_release.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  ======  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
@@ -251,4 +261,14 @@ R23 is the release run of commit 1da1b88, stopped after its base's
 sign-off run S31 failed two slew items (record, section 5). R23's row is
 the flow's final report of the base, and S31's the sign-off command's. C17 is
 the clock stage of HEAD alone on R19's placement.
+
+R24 is a fresh clone of commit 3d79c50 with release 1.2's clock stage,
+pulled to commit 7793769 and built by ``make -j2 final eco1`` (its row is the flow's final report of the
+base). E15 and E16 are the second ECO's round and final stage on R24's first
+ECO database, by commits 956e186 and ee274c1, and S33 the sign-off run on
+E16's final database without ``--record`` (its one miss is ``record``). R25
+is the release run of release 1.2.1, a fresh clone of commit ee274c1 built
+by ``make -j2 signoff SIGNOFF_FLAGS=--record``; its row is the flow's final
+report of the second ECO. S34 and S35 are its sign-off runs, S36 and S37
+the release runs, and V9 the views of the second ECO's block.
 

@@ -9,44 +9,61 @@ behind an AXI4-Lite slave. It is hardened flat as the block `lsq` on sky130hd,
 restricted to the foundry's approved cells, at 79 MHz, in an L-shaped outline
 whose northeast notch holds the data cache's tag array.
 
-![Final lsq of release 1.2, run R18, cells coloured by unit, the ECO's cells ringed](runs/lsq_eco1.png)
+![Final lsq of release 1.2.1, run R25, cells coloured by unit](runs/lsq_eco2.png)
 
-The picture shows the final database of release 1.2 (run R18, the ECO's
-block) with its standard cells coloured by unit, the cells that the ECO
-added ringed in red, the six SRAM macros and the signal pins, without the
-power grid (`make picture-eco1`).
+The picture shows the final database of release 1.2.1 (run R25, the block
+that is handed over) with its standard cells coloured by unit, the six SRAM
+macros and the signal pins, without the power grid (`make picture-eco2`).
+The second ECO's three cells carry red squares, too small to see at this
+scale.
 
-**Release 1.2 is the signed-off release; release 1.3 is not yet signed
-off.** Release 1.2 is the block of run R18, a fresh clone of commit d2805d0
-built into an empty folder by one `make -j2 signoff SIGNOFF_FLAGS=--record`
-at eight threads. Its sign-off runs end SIGNOFF PASS for the base (S25) and
-for the ECO (S26), and its release runs (`signoff run ... --release`) for
-both (S27, S28). Setup and hold are met at every corner in both modes:
-+0.133 ns of setup at ss_100C_1v60 and +0.048 ns of hold at ff_n40C_1v95 in
-the ECO's block. Every check is listed in the [sign-off
-report](doc/signoff.rst), which still gives release 1.2. The block that is
-handed over is release 1.2's ECO block (views V8).
+**Release 1.2.1 is the signed-off release.** It is the block of run R25, a fresh clone
+of commit ee274c1 built into an empty folder by one `make -j2 signoff
+SIGNOFF_FLAGS=--record` at eight threads. Its sign-off runs end SIGNOFF PASS
+for the base (S34) and SIGNOFF PASS for the block that is handed over
+(S35), and its release runs (`signoff run ... --release`) end SIGNOFF PASS for both
+(S36, S37). Setup and hold are met at every corner in both modes:
++0.133 ns of setup at ss_100C_1v60 and +0.048 ns of hold at
+ff_n40C_1v95 in the block that is handed over. Every check is listed in the
+[sign-off report](doc/signoff.rst). The hand-off views of that block are
+V9.
 
-Release 1.3 replaces the clock trees and leaves the function as it was.
-The tree builder, its leaf repair and the `clkbuf_2` chains that balanced
-its branches at their roots give way to the flow's own clock stage
-(`flow/cts.tcl`): inverter levels cut by bisection over the floor, an
-inverter beside each entry clock gate, leaves of at most 24 pins, a
-`reg_clk` chain beside `core_clk`'s upper levels, balance by sizing alone,
-and port buffers ahead of early input registers (specification, section
-2.1; design review, DR-24 to DR-37). Its release run R23 (commit 1da1b88)
-built the base with +0.213 ns of setup at ss_100C_1v60 and +0.053 ns of
-hold at ff_n40C_1v95 on the flow's extraction, 63,382 cells against 66,670
-and 1.1% of the cell area in hold buffers. Its base sign-off run S31 failed
-two checks, for 71 leaf inputs at up to 0.945 ns of slew at ss_100C_1v60
-behind the gate inverters (limit 0.75 ns) and for 4 register clock pins at
-up to 155.35 ps at tt_025C_1v80 (limit 150 ps). Every other check that it
-ran passed, setup and hold included. HEAD halves an entry's leaves between
-two gate inverters above 0.30 pF, which has not yet been through a
-sign-off run. The tree's figures against release 1.2 are given in the
-following table, on the final base databases of R19 (release 1.2 rebuilt)
-and R23, from the clock report, the tree report, the flow's final report
-and the sign-off runs S29 and S31 ([record](runs/c5_clock_tree.rst)).
+Release 1.2.1 is release 1.2 with a second functional ECO, which makes the
+error-injection and count-clear requests between the register and core
+domains follow each domain's reset as the interface defines it (interface,
+"Resets" and "Register map"). The register domain resets its request
+toggles by its own reset alone, the core domain masks both requests with the register
+domain's synchronized reset from the edge at which that domain enters
+reset and copies the injection toggle into its acknowledge while either
+domain is in reset, and INJECT reads the toggle XOR the acknowledge,
+masked by the core's synchronized reset (specification, section 3). The
+RTL and testbench change is `eco/lsq_eco2.patch`, which make applies
+after release 1.2's `eco/lsq_eco1.patch` to a copy in `build/eco2/`, and the
+netlist change is `eco/lsq_eco2.tcl`, sourced by the flow's incremental ECO
+round on the final database of release 1.2's ECO, with no start cell
+resized or moved ([record](runs/r25_release.rst)). The base and the first
+ECO are rebuilt unchanged: R25's base and first ECO hold the same cells,
+area and slack as R18's.
+
+Release 1.2 (commit d2805d0, run R18, S25 to S28 SIGNOFF PASS), release 1.1
+(commit 8d55e45, run R15, S18 and S19 SIGNOFF PASS) and release 1.0 (commit
+8a5cc25, run R10, SIGNOFF OPEN on one slew item) are the earlier releases.
+HEAD differs from release 1.2.1's commit ee274c1 in documents and records
+only.
+
+### Clock tree built for the floor (not in the build)
+
+The flow's own clock stage of inverter levels, which was to be release 1.3,
+is kept in `flow/cts_floor.tcl`, outside the build, and `make` builds
+release 1.2's tree (`flow/cts.tcl`). At commit 0495ccb it was the build's
+`flow/cts.tcl`, with the global route stage reading the SDC again. Its last release run, R23 (commit
+1da1b88), failed the slew items of `electrical` and `clocks` in its base
+sign-off run S31, and its fix, two gate inverters above 0.30 pF, was tried
+at the clock stage only (run C17). Its figures against release 1.2 are
+given in the following table, on the final base databases of R19 (release
+1.2 rebuilt) and R23, from the clock report, the tree report, the flow's
+final report and the sign-off runs S29 and S31
+([record](runs/c5_clock_tree.rst)).
 
 | Figure, at ss_100C_1v60 unless given (arrivals derated) | Target | Release 1.2 (R19) | R23 | State |
 |---|---|---|---|---|
@@ -69,60 +86,29 @@ and the sign-off runs S29 and S31 ([record](runs/c5_clock_tree.rst)).
 The picture shows R23's trees by level (`make clock-tree`), beside
 [release 1.2's](runs/r19_clock_tree.png).
 
-Release 1.2 changes the function of the ECC error log as a functional ECO
-on the signed-off block. LAST_ERROR (0x1C) now logs the first error after a
-clear, an uncorrectable error replaces a corrected record, bit 30 marks an
-error that the record did not keep, an error in the cycle of a count clear
-is counted and logged, and a register-domain reset no longer clears the
-counts after an odd number of clears (interface, section 6.3; design
-review, DR-23). The RTL, model and testbench change is a patch in `eco/`,
-which make applies to a copy in `build/eco1/`, and the netlist change is
-`eco/lsq_eco1.tcl`, sourced by the flow's incremental ECO round on the
-base's final database ([record](runs/r18_release.rst)).
-
-The base is the flow of commit b8ed838 (setup repair at global route aimed
-at +0.1 ns), built clean for the first time in run R17, whose sign-off run
-S21 ended SIGNOFF PASS. Its setup slack at ss_100C_1v60 is +0.136 ns,
-against +0.077 ns in release 1.1 (R15) and +0.136 ns in R16.
-
-HEAD differs from release 1.2's commit d2805d0 in its clock stage
-(`flow/cts.tcl`), in the global route stage, which reads the SDC again
-once the routed wire is estimated, in the tree report and picture
-(`make clock-tree`, `flow/clock_tree_report.tcl`, `flow/clock_picture.py`),
-in two make targets for the ECO's block (`views-eco1`, `picture-eco1`) and
-in documents and records. The ECO and the sign-off configurations are the
-same. A `make signoff` of HEAD builds the new tree, so it does not rebuild
-release 1.2.
-
-Release 1.1 (commit 8d55e45, run R15, S18 and S19 SIGNOFF PASS) and
-release 1.0 (commit 8a5cc25, run R10, SIGNOFF OPEN on one slew item) are
-the earlier releases.
-
 ## Targets and results
 
 The following table gives each target of the specification against the
-measured results of both levels of release 1.2, the signed-off release.
-HEAD's flow builds the new clock tree instead, and its last measured build,
-R23, is given in the clock tree table above. S25 is the sign-off run of
-the base and S26 that of the ECO, both from R18's `make -j2 signoff`; the
-own checks ran in the same make. Runs are recorded in
-[runs/](runs/runs.rst).
+measured results of both levels of release 1.2.1. S34 is the sign-off run
+of the base and S35 that of the block that is handed over (the second ECO),
+both from R25's `make -j2 signoff`; the own checks ran in the same make.
+Runs are recorded in [runs/](runs/runs.rst).
 
-| Target | Specification | Base (S25, R18) | ECO (S26, R18) | State |
+| Target | Specification | Base (S34, R25) | ECO 2 (S35, R25) | State |
 |---|---|---|---|---|
 | Core clock, setup at ss_100C_1v60, 5% OCV | 12.66 ns, slack >= 0 | +0.136 ns | +0.133 ns | closed |
 | Setup margin kept by the release | +0.160 ns at ss_100C_1v60 | +0.136 ns (release 1.1: +0.077 ns) | +0.133 ns | open |
 | Hold at every corner, both modes | slack >= 0 | +0.048 ns at ff_n40C_1v95 | +0.048 ns | closed |
 | Placement slack target of the flow | >= -0.63 ns | +0.02 ns placed (P7) | unchanged | closed |
 | Loads, stores, drains per cycle (workload) | >= 1.95, 0.98, 0.98 | 1.991, 0.995, 0.995 | 1.991, 0.995, 0.995 | closed |
-| Bench runs | all pass | 16 of 16 items, 24 of 24 gate-level runs | 16 of 16 items, 24 of 24 gate-level runs (patched bench) | closed |
+| Bench runs | all pass | 16 of 16 items, 24 of 24 gate-level runs | 16 of 16 items, 24 of 24 gate-level runs (patched bench, with the injection cases) | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | closed |
 | Coverage | 90% of lines and branches | 100% and 98.9% | 100% and 98.9% | closed |
-| Equivalence, RTL match, crossings, structure | pass | pass | pass, against the patched synthesis and RTL | closed |
-| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | not frozen | pass: 56 cells added, 3 removed, none resized or moved | closed |
-| ECO size | at most 100 cells added, 400 nets rerouted | | 56 cells, 161 nets | closed |
-| Synthesized cells (size check) | at most 70,050 | 51,205 | 51,167 (patched copy) | closed |
-| Placed cells | about 35,000 (estimate) | 66,670 at 24 SQ entries | 66,723 | estimate corrected, see below |
+| Equivalence, RTL match, crossings, structure | pass | pass | pass, against the synthesis and RTL patched by both ECOs | closed |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | not frozen | pass against the first ECO's block: 3 cells added, 4 removed, none resized or moved | closed |
+| ECO size | at most 20 cells added, 150 nets rerouted | | 3 cells, 22 nets | closed |
+| Synthesized cells (size check) | at most 70,050 | 51,205 | 51,200 (patched copy) | closed |
+| Placed cells | about 35,000 (estimate) | 66,670 at 24 SQ entries | 66,722 | estimate corrected, see below |
 | Starting utilization | 45% | 44.8% at the floorplan (P7) | | closed |
 | Utilization over the L core | | 52.2% (own check) | 52.2% (own check) | |
 | Outline | L, 2:1 less the northeast quarter, die at most 4.70e6 um2 | 3,060 x 1,530 um, 4.68e6 um2 | unchanged | closed |
@@ -137,11 +123,11 @@ own checks ran in the same make. Runs are recorded in
 | Worst output-port slew after the ECO round | 0.75 ns | 0.664 ns (1.527 ns before the round) | 0.664 ns | closed |
 | Hold buffers | under 8% of cell area | 2.27% (own check) | 2.27% (own check) | closed |
 | Excluded cells | none in the final netlist | 0 (own check) | 0 (own check) | closed |
-| Scan | eight chains | 7,802 bits shifted, 0 mismatches | 7,817 bits with the new one, 0 mismatches | closed |
-| Unknown control outputs after reset | none | 0 | 0 on the patched RTL | closed |
-| Hand-off views | LEF, Liberty per corner, SDC per mode | | match the ECO's database, 832 pins, largest arc difference 4.00 ps (V8) | closed |
+| Scan | eight chains | 7,802 bits shifted, 0 mismatches | 7,817 bits shifted, 0 mismatches | closed |
+| Unknown control outputs after reset | none, for every valid, ready and interrupt output, `cmt_store_ready` included | 0 in 978 core cycles (R25's make) | 0 on the copy patched by both ECOs (R25's make) | closed |
+| Hand-off views | LEF, Liberty per corner, SDC per mode | | match the second ECO's database, 832 pins, largest arc difference 4.00 ps (V9) | closed |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 have nothing to judge | SIGNOFF PASS, 31 checks pass, 3 have nothing to judge | closed |
-| Release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, 3 have nothing to judge (S27) | SIGNOFF PASS, 32 checks pass, 2 have nothing to judge (S28) | closed |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, 3 have nothing to judge (S36) | SIGNOFF PASS, 32 checks pass, 2 have nothing to judge (S37) | closed |
 
 The required size is about 35,000 cells. The placements at 32 store entries
 held 59,038 to 64,921 cells (runs P1 to P5), so `SQ_ENTRIES` was set to 24,
@@ -160,10 +146,11 @@ final layout, so no own clock-slew script was written.
 ### RTL freeze
 
 The RTL is frozen at commit 2b1ef07, and `rtl/` equals the locked copy.
-Every run from P7 on was built from it. The RTL change of release 1.2 is not
-made in `rtl/` but in `eco/lsq_eco1.patch`, which make applies to a copy in
-`build/eco1/` together with the model and testbench change, as an ECO on
-the frozen design requires.
+Every run from P7 on was built from it. The RTL changes of releases 1.2
+and 1.2.1 are not made in `rtl/` but in `eco/lsq_eco1.patch` and
+`eco/lsq_eco2.patch`, which make applies in order to copies in
+`build/eco1/` and `build/eco2/` together with the model and testbench
+changes, as an ECO on the frozen design requires.
 
 The die is sized at 45% starting utilization of the frozen netlist at the
 floorplan, which gives 44.8% in run P7. Taps, repair, the clock trees and
@@ -179,30 +166,26 @@ box of the L, to at most 4.70e6 um2, and both levels pass it with
 The specification, the interface, the review record, the two Murphi models,
 the reference model and the testbench are complete, and the testbench meets
 the stated throughput, mutant and coverage figures, on the base and on the
-ECO's patched copy. The approved-cell views and their check, the
+patched copy of both ECOs. The approved-cell views and their check, the
 constraints of both modes, the flow from synthesis to GDS by make (scan
 chains, clock trees, routing, an incremental ECO round and the final stage),
-the functional ECO of release 1.2 with its own sign-off configuration, the
-hand-off views and the project's own checks in `make signoff` are complete
-too. CI runs the function checks with coverage and mutants on the base and
-on the ECO's patched copy, the flow through global placement with the
+the two functional ECOs with their own sign-off configurations, the hand-off
+views and the project's own checks in `make signoff` are complete too. CI
+runs the function checks with coverage and mutants on the base and on the
+patched copy of both ECOs, the flow through global placement with the
 floorplan check, and the early sign-off.
 
-Nothing stands in `signoff/pending`, for either configuration. These items
+Nothing stands in `signoff/pending`, for any configuration. These items
 are open or were not done as asked:
 
-- Release 1.3. The clock tree of HEAD has not been through a whole
-  release run. R23 (commit 1da1b88) met setup (+0.208 ns in S31, target
-  +0.160 ns), hold and every other check that its base
-  sign-off run S31 reached, and failed the slew items of `electrical` and
-  `clocks` on the gate inverters and the leaves behind them. HEAD's fix, two
-  gate inverters above 0.30 pF, was tried only at the clock stage (run
-  C17). The ECO of release 1.2 was built on R23 unchanged (+0.213 ns,
-  +0.053 ns), and its sign-off run S32 was stopped after `frozen` and
-  `goals` had passed. The release runs and the views of release 1.3 were
-  not made, and `doc/signoff.rst` and
-  `doc/integration.rst` still give release 1.2's figures.
-- Insertion delay and spread. The new tree reads 3.250 ns (ungated) and
+- Clock tree built for the floor (release 1.3). The flow's own clock
+  stage is outside the build (`flow/cts_floor.tcl`). Its last release run
+  R23 (commit 1da1b88) met setup (+0.208 ns in S31), hold and every other
+  check that its base sign-off run reached, and failed the slew items of
+  `electrical` and `clocks` on the gate inverters and the leaves behind
+  them. Its fix, two gate inverters above 0.30 pF, was tried only at the
+  clock stage (run C17). The work was set aside for the injection change.
+- Insertion delay and spread. That tree reads 3.250 ns (ungated) and
   3.435 ns (gated) mean insertion and 0.919 ns of spread (R23), against
   targets of 3.2 ns and 0.6 ns. Three well-founded attempts missed them:
   the tree sized on the platform's wire (C5 to C8, G9), sized on wire
@@ -212,15 +195,22 @@ are open or were not done as asked:
   inverter carries a whole entry and its subtree comes 0.2 to 0.5 ns after
   the districts beside it, and the trunk needs five upper levels to reach
   the 93 nodes over both arms ([record](runs/c5_clock_tree.rst)).
-- Setup margin of release 1.2. Release 1.2 keeps +0.136 ns (S25) and
-  +0.133 ns (S26) against +0.160 ns. R23's base has +0.208 ns (S31), which is not
-  signed off.
-- The ECO's setup. The ECO keeps hold where the base has it (+0.048 ns, 0.02 ps
-  less) and loses 3.1 ps of setup on the base's own worst path, from
-  `flush_sq_index[1]` to the clock gate of store entry 16, which the change
-  does not touch. 1.1 ps of it is the mean core-clock arrival, to which the
-  port budgets refer, moving later with the new sink and the rerouted wires;
-  the rest was not traced (section 4 of the [record](runs/r18_release.rst)).
+- Setup margin. Release 1.2.1 keeps +0.136 ns (S34) in the base and
+  +0.133 ns (S35) in the block that is handed over, against +0.160 ns.
+  R23's base had +0.208 ns (S31), with the tree that is not in the build.
+- The first ECO's setup. It loses 3.1 ps of setup on the base's own worst
+  path, from `flush_sq_index[1]` to the clock gate of store entry 16,
+  which the change does not touch. 1.1 ps of it is the mean core-clock
+  arrival, to which the port budgets refer, moving later with the new sink
+  and the rerouted wires; the rest was not traced (section 4 of the
+  [record](runs/r18_release.rst)). The second ECO moves no clock sink and
+  keeps that path.
+- The flow's ECO round times the test pins as data inputs at the
+  functional period. After the second ECO's netlist change it read
+  +0.055 ns on a path from `test_mode` through the register reset
+  synchronizer, which sign-off does not time in the functional mode, and
+  sized three start cells for it (trial E15). The second ECO's rounds
+  therefore size nothing (`ECO_SIZING=0`).
 - Long output-port nets. The `cmp0_data` nets are split by the ECO round,
   with a buf_8 every 400 um on their route, rather than planned where the
   net is made. Repeaters on every wire over 500 um at placement (run R13)
@@ -230,11 +220,18 @@ are open or were not done as asked:
   without access has never run. A routing blockage over a gate (run D3) made
   the router end with 12 violations instead, so the retry is not proven.
 - Bench reach. The counts' saturation at 0xFFFF and a load-pipe error
-  alone in the cycle of a clear are not reached by the patched bench.
+  alone in the cycle of a clear are not reached by the patched bench. No
+  directed case reads INJECT in the first cycle of a core-domain reset with
+  an injection pending, where the read's mask by the core's synchronized
+  reset acts, and no case performs a COUNT_CLEAR at the edge at which either
+  domain enters or leaves reset.
+- Documents. The interface's section "Error counts and log" and the
+  integration notes' sections 5 and 11 still compare releases 1.1 and 1.2
+  in a few sentences and one table.
 
-The records of runs R6 to S12, G5 to S16, E5 to V7 and R17 to V8 give the
-data behind each. The design is flat, so the sign-off command's flat timing
-across a hierarchy does not apply to it.
+The records of runs R6 to S12, G5 to S16, E5 to V7, R17 to V8 and R24 to V9
+give the data behind each. The design is flat, so the sign-off command's
+flat timing across a hierarchy does not apply to it.
 
 ## Building and testing
 
@@ -243,8 +240,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the base (`make function`) and on the ECO's patched copy
-(`make function-eco1`), the flow from synthesis through global placement
+checks on the base (`make function`) and on the patched copy of both ECOs
+(`make function-eco2`), the flow from synthesis through global placement
 with its checks (`make ci-flow`) and the early sign-off of the placed
 database (`make ci-early`).
 
@@ -256,16 +253,18 @@ The other targets are given in the following table.
 | `make model` | builds and runs the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement and repair |
 | `make final` | clock trees, routing, the incremental ECO (two rounds at most) and the final database and GDS |
-| `make -j2 signoff` | the base and the ECO to GDS, both sign-off runs, the project's own checks and the clock report on both, side by side, with `SIGNOFF_FLAGS=--record` to record the figures |
-| `make eco1` | the ECO: the patched copy and its synthesis, the netlist change and its incremental round on the base's final database, and the ECO's final database and GDS |
+| `make -j2 signoff` | the base and both ECOs to GDS, the sign-off runs of the base and of the second ECO's block, the project's own checks and the clock report on both, side by side, with `SIGNOFF_FLAGS=--record` to record the figures |
+| `make eco1` | the first ECO (release 1.2): the patched copy and its synthesis, the netlist change and its incremental round on the base's final database, and its final database and GDS |
+| `make eco2` | the second ECO (release 1.2.1), the same on the first ECO's final database, with both patches applied to `build/eco2/` |
+| `make signoff-eco1`, `make function-eco1` | sign-off and function checks of the first ECO's block alone (outside `make signoff` and CI) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make check-views` | the LEF and Liberty views against the final database and flat timing |
-| `make views-eco1`, `make check-views-eco1` | the same for the ECO's final database, the block that is handed over |
-| `make clock-report` | insertion delay, skew, port-register offset, OCV cost and SRAM read-data loads at each corner |
+| `make views-eco2`, `make check-views-eco2` | the same for the second ECO's final database, the block that is handed over (`views-eco1` for the first ECO's) |
+| `make clock-report`, `make clock-report-eco2` | insertion delay, skew, port-register offset, OCV cost and SRAM read-data loads at each corner |
 | `make clock-tree`, `make clock-tree-eco1` | each clock path stage by stage, the clock cells by level and kind, and the tree's picture, at ss_100C_1v60 |
 | `make feed-current` | supply current at each met5 feed point from the sign-off run's static IR solution |
 | `make picture` | the layout picture with cells coloured by unit |
-| `make picture-eco1` | the same for the ECO's block, with the ECO's cells ringed |
+| `make picture-eco1`, `make picture-eco2` | the same for each ECO's block, with that ECO's cells ringed |
 | `make npc-pairs` | the approved cell pairs that break npc.2 when abutted, which set the ECO's fill list |
 
 ## Tools
@@ -273,7 +272,7 @@ The other targets are given in the following table.
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 and OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout, Python 3 and GNU make, with the sky130A kit and its SRAM macros under
-`$PDK_ROOT`, and GNU patch for the ECO's copy. `make model` also needs the
+`$PDK_ROOT`, and GNU patch for the ECOs' copies. `make model` also needs the
 Debian package `rumur`.
 
 ## Layout of the repository
@@ -288,7 +287,7 @@ The folders of the repository are given in the following table.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS |
 | `scripts/` | approved-cell views, floorplan check and the own sign-off checks |
-| `eco/` | the release 1.2 ECO: its RTL, model and testbench patch and its netlist change |
-| `signoff/` | sign-off configurations of the base and of the ECO, and the locked limits |
+| `eco/` | the ECOs of release 1.2 and 1.2.1: their RTL, model and testbench patches, their netlist changes and the procedures that these share |
+| `signoff/` | sign-off configurations of the base and of each ECO, and the locked limits |
 | `doc/` | specification, interface, models, review record, integration, verification, sign-off report |
 | `runs/` | the run table, run records, pictures and report excerpts |
