@@ -27,6 +27,14 @@ proc eco_nearest {net location} {
   return $best
 }
 
+# The net ahead of any buffers that drive a net
+proc eco_unbuffered {net} {
+  while {[eco_repeater [[eco_driver $net] getInst]]} {
+    set net [eco_pin_net [[eco_driver $net] getInst] A]
+  }
+  return $net
+}
+
 proc eco_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -76,10 +84,7 @@ set reg_reset_state  [eco_net reg_reset_state]
 # The register domain's synchronized reset, inverted, is the D net of
 # reg_reset_state ahead of any hold buffer
 set state [eco_inst reg_reset_state]
-set reg_reset [eco_pin_net $state D]
-while {[eco_repeater [[eco_driver $reg_reset] getInst]]} {
-  set reg_reset [eco_pin_net [[eco_driver $reg_reset] getInst] A]
-}
+set reg_reset [eco_unbuffered [eco_pin_net $state D]]
 set inverter [[eco_driver $reg_reset] getInst]
 eco_master $inverter {*inv_*}
 if {[eco_pin_net $inverter A] ni [eco_repeated $reg_domain_rst_n]} {
@@ -93,11 +98,7 @@ puts "lsq_eco2: register-domain reset from [$reg_reset getName], driven by [$inv
 
 # The pending injection is a NOR of reg_in_reset and the toggle compare, and
 # takes the register domain's reset as well
-set pending [eco_net inject_pending]
-while {[eco_repeater [[eco_driver $pending] getInst]]} {
-  set pending [eco_pin_net [[eco_driver $pending] getInst] A]
-}
-set pending_gate [[eco_driver $pending] getInst]
+set pending_gate [[eco_driver [eco_unbuffered [eco_net inject_pending]]] getInst]
 eco_master $pending_gate nor2_*
 set in_reset_pin ""
 foreach iterm [eco_inputs $pending_gate] {
@@ -135,11 +136,7 @@ puts "lsq_eco2: clear_seen takes clear_toggle; [join $removed {, }] removed"
 set ack_flop [eco_inst u_ecc_log/inject_ack_toggle]
 set at_ack [pin_center $ack_flop]
 set d [$ack_flop findITerm D]
-set old [$d getNet]
-while {[eco_repeater [[eco_driver $old] getInst]]} {
-  set old [eco_pin_net [[eco_driver $old] getInst] A]
-}
-set ack_gate [[eco_driver $old] getInst]
+set ack_gate [[eco_driver [eco_unbuffered [$d getNet]]] getInst]
 eco_master $ack_gate nor2_*
 set term ""
 foreach iterm [eco_inputs $ack_gate] {
