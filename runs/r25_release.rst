@@ -194,6 +194,47 @@ gate of store entry 16, in both. The new gates' paths lie far from it: the
 register domain's reset reaches the log from a ``reg_clk`` flop through the
 synchronizer's mux, a full ``clk`` period in the functional mode.
 
+The worst setup path of S35 (functional mode, ss_100C_1v60) is the base's,
+shortened here to its data path.
+
+.. code-block:: text
+
+   Startpoint: flush_sq_index[1] (input port clocked by core_clk)
+   Endpoint: u_store_addr_queue/g_entry[16].u_gate/u_cell
+             (rising clock gating-check end-point clocked by core_clk)
+                              5.7000    9.7412 ^ input external delay
+     3   39.8950    0.0899    0.2156   10.0246 ^ input209/X (sky130_fd_sc_hd__buf_16)
+     2    8.7863    0.2313    0.1402   11.7179 ^ u_order_check/_19199_/Y (sky130_fd_sc_hd__o21ai_2)
+     2   35.0440    0.1262    0.1502   12.8049 v u_store_addr_queue/_720_/Y (sky130_fd_sc_hd__nand2_8)
+     2  117.1798    0.6734    0.5746   14.0037 ^ u_store_addr_queue/_877_/Y (sky130_fd_sc_hd__nor2_8)
+                                       14.0227   data arrival time
+                             -0.4214   14.1560   library setup time
+                                        0.1333   slack (MET)
+
+R25's global route (base, ``flow/logs/5_1_global_route.log``) ended as
+follows, the same as R18's.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            361809        165093           45.63%             0 /  0 /  0
+   met2            411971        189440           45.98%             0 /  0 /  0
+   met3            414415        146812           35.43%             0 /  0 /  0
+   met4            262559         76838           29.27%             0 /  0 /  0
+   Total          1450754        578183           39.85%             0 /  0 /  0
+
+S35's routing, DRC and LVS items on the second ECO's block read as follows.
+
+.. code-block:: text
+
+   routing opens 0 of 66862 signal nets open
+   routing shorts 0 shorts
+   routing rules 0 violations
+   antenna nets 0 nets break an antenna rule
+   drc deck ran 236 KLayout rules; markers in build/signoff/lsq_eco2/drc
+   drc gds/wires 0 shapes of the database are missing from the GDS
+   lvs top/lsq compared 321394 instances, 67701 nets and 832 ports
+
 5. Four-state check
 ===================
 

@@ -48,8 +48,9 @@ area and slack as R18's.
 Release 1.2 (commit d2805d0, run R18, S25 to S28 SIGNOFF PASS), release 1.1
 (commit 8d55e45, run R15, S18 and S19 SIGNOFF PASS) and release 1.0 (commit
 8a5cc25, run R10, SIGNOFF OPEN on one slew item) are the earlier releases.
-HEAD differs from release 1.2.1's commit ee274c1 in documents and records
-only.
+HEAD differs from release 1.2.1's commit ee274c1 in documents and records,
+and in one procedure of `eco/lsq_eco2.tcl` (commit a168210), which gives the
+same netlist and DEF on R25's first-ECO database.
 
 ### Clock tree built for the floor (not in the build)
 
@@ -119,8 +120,8 @@ Runs are recorded in [runs/](runs/runs.rst).
 | Clock slew at typical | at most 150 ps | 103.10 ps worst register clock pin | 103.10 ps | closed |
 | Port register skew | within 500 ps of the mean | 0.472 ns | 0.472 ns | closed |
 | Slew | 0.75 ns | no pin over, worst 0.663 ns at an SRAM address pin | the same | closed |
-| Capacitance | Liberty limits | worst SRAM read-data pin 24.10 fF against 27.56 fF | the same | closed |
-| Worst output-port slew after the ECO round | 0.75 ns | 0.664 ns (1.527 ns before the round) | 0.664 ns | closed |
+| Capacitance | Liberty limits | no pin over, worst SRAM read-data pin 24.08 fF against 27.56 fF (R25's ECO round) | no pin over, 24.10 fF (R25's second ECO round) | closed |
+| Worst output-port slew after the ECO round | 0.75 ns | 0.664 ns (1.527 ns before the round, R25's ECO round) | 0.664 ns (R25's second ECO round) | closed |
 | Hold buffers | under 8% of cell area | 2.27% (own check) | 2.27% (own check) | closed |
 | Excluded cells | none in the final netlist | 0 (own check) | 0 (own check) | closed |
 | Scan | eight chains | 7,802 bits shifted, 0 mismatches | 7,817 bits shifted, 0 mismatches | closed |
