@@ -497,7 +497,7 @@ holds the PWL at its last point where ``check_antennas`` extends it.
 On the base of release 1.2.1 rebuilt from commit 9c510a0 (run R26, whose
 final GDS holds the nets of release 1.2.1's base) the check found 21 pieces
 over the limit, all on met3 and met4 (run A1). Among them are the 11 nets
-reported against release 1.2.1, with the same limits and ratios 0.3 to 1.6%
+reported against release 1.2.1, with the same limits and ratios 0.2 to 2.6%
 below the reported ones; the other 10 stand 0.6 to 7.6% over their limits. The results on the
 current release are in the sign-off report, section "Own checks". The
 run-time cell LEF gives the diode cell's pin no gate area (specification,

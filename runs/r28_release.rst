@@ -208,9 +208,10 @@ Routing, antenna and DRC items of S39:
 
 - The release runs (``--release``) of release 1.2.2 were not run.
 - The antenna check's limit beyond the PWL's last point (held at 11,600)
-  and its 0.3 to 1.6% shortfall against the figures reported on release
-  1.2.1 were not traced to a cause; the nearest piece stands 2.9% under its
-  limit.
+  and its 0.2 to 2.6% shortfall against the figures reported on release
+  1.2.1 (table of section 1) were not traced to a cause; the nearest piece
+  stands 2.9% under its limit, and read 2.6% higher it would stand at 99.7%
+  of it.
 - The base's diodes were not reduced: no trial of more jumpers (a larger
   ratio margin, or jumpers only at global route) was run.
 - The SRAM input pins' gate area of 0.06 um2 was not compared with the

@@ -207,10 +207,11 @@ are open or were not done as asked:
   limit of 2,600 or more; jumpers served 295 nets at global route in R27.
   The 202 buffers at the SRAM input pins keep those nets free of diode
   clusters (29 of 342 pins with a diode after detailed routing, one with 18).
-- Antenna check. It reads 0.3 to 1.6% below the figures reported on the
+- Antenna check. It reads 0.2 to 2.6% below the figures reported on the
   same nets of release 1.2.1 and holds the limit at 11,600 beyond the PWL's
   last point, where `check_antennas` extends it. Its worst pieces stand at
-  97.1% (base, met3) and 94.4% (second ECO, met1) of their limits. The SRAM
+  97.1% (base, met3) and 94.4% (second ECO, met1) of their limits; read
+  2.6% higher, they would stand at 99.7% and 96.9%. The SRAM
   input pins' gate area of 0.06 um2 in the run-time LEF is a bound for the
   flow, not a measure of the macro; the check on the GDS reads the macro's
   own gates.
