@@ -28,8 +28,9 @@ which changed no flow file, ran the sign-off command with its
 configurations ``signoff/lsq.toml`` (the base, run S38) and
 ``signoff/lsq_eco2.toml`` (the second ECO, run S39), the project's own
 checks and the clock report on both. The block that is handed over is the
-second ECO's. The release runs (``--release``) were not run for release
-1.2.2.
+second ECO's. The release runs (``--release``) ran on the same databases
+at commit c54abe0 (documents only after 1eab900): S42 for the base and S43
+for the second ECO.
 
 ``lsq_eco2`` includes the same locked limits as ``lsq``. It reads the copy
 patched by both ECOs' patches, its bench and its synthesis from
@@ -58,13 +59,19 @@ The runs of release 1.2.2 ended with the following verdicts.
    S39: SIGNOFF PASS lsq_eco2: 30 passed; not applicable: lock, rebuilt, levels, record
    S40: lock 3 of 3 items passed (lsq)
    S41: lock 2 of 2 items passed (lsq_eco2)
+   S42: SIGNOFF PASS lsq: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   S43: SIGNOFF PASS lsq_eco2: 31 passed; not applicable: lock, rebuilt, levels
+   S44: lock 3 of 3 items passed (lsq)
+   S45: lock 2 of 2 items passed (lsq_eco2)
 
 Both blocks are signed off, with an empty pending list. S38 and S39 ran in
 a clone outside the project's parent folder, where no locked copy lies, so
 ``lock`` had nothing to compare there; S40 and S41 ran that check alone from
 the project's checkout on the same commit. Both runs wrote their figures to
-``runs/signoff.csv`` (``--record``); the release runs, which compare with
-them, were not run. For the second ECO the ``frozen`` check passed with its
+``runs/signoff.csv`` (``--record``). The release runs S42 and S43 compared
+with them (``record``, 17 of 17 items each) and ran the faults marked for
+release (``faults``, 6 of 6 each); S44 and S45 ran ``lock`` alone for them,
+from the project's checkout at commit c54abe0. For the second ECO the ``frozen`` check passed with its
 four exceptions and no other change, and ``goals`` with 3 cells added and 30 nets rerouted against the bounds of 20 and 150. Setup and
 hold are met at every corner in both modes. The least setup slack is
 +0.175 ns in the base and +0.175 ns in the second ECO's block, and the

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==========================================================
-Runs R26 to S41: antennas on the GDS, release 1.2.2
+Runs R26 to S45: antennas on the GDS, release 1.2.2
 ==========================================================
 
 Release 1.2.2 holds the GDS of both levels to the technology LEF's antenna
@@ -127,7 +127,13 @@ Their configurations' own-check list in the Makefile lacked
 its own make target on both GDS files (A4, base; A5, second ECO). The
 clone lies outside the project's parent folder, where no locked copy is,
 so both runs give ``lock`` as not applicable; S40 and S41 ran the
-``lock`` check alone from the project's checkout on the same commit.
+``lock`` check alone from the project's checkout on the same commit. The
+clone was later pulled to commit c54abe0 (documents only), and the release
+runs ``signoff run signoff/lsq.toml --release`` (S42, 16:44 to 17:25) and
+``signoff run signoff/lsq_eco2.toml --release`` (S43, side by side) ran on
+the same databases: ``record`` found the 17 figures of S38 and S39 again
+and ``faults`` passed its 6 items, those marked for release among them.
+S44 and S45 ran ``lock`` alone for them from the project's checkout.
 
 .. code-block:: text
 
@@ -135,6 +141,10 @@ so both runs give ``lock`` as not applicable; S40 and S41 ran the
    S39: SIGNOFF PASS lsq_eco2: 30 passed; not applicable: lock, rebuilt, levels, record
    S40: lock 3 of 3 items passed (lsq)
    S41: lock 2 of 2 items passed (lsq_eco2)
+   S42: SIGNOFF PASS lsq: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   S43: SIGNOFF PASS lsq_eco2: 31 passed; not applicable: lock, rebuilt, levels
+   S44: lock 3 of 3 items passed (lsq)
+   S45: lock 2 of 2 items passed (lsq_eco2)
 
 .. table:: Main figures of release 1.2.2 against release 1.2.1
 
@@ -206,7 +216,6 @@ Routing, antenna and DRC items of S39:
 5. Not done or not checked
 ==========================
 
-- The release runs (``--release``) of release 1.2.2 were not run.
 - The antenna check's limit beyond the PWL's last point (held at 11,600)
   and its 0.2 to 2.6% shortfall against the figures reported on release
   1.2.1 (table of section 1) were not traced to a cause; the nearest piece

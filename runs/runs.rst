@@ -144,6 +144,10 @@ S41    eco2      24    lock, ECO 2         n/a       n/a        n/a       n/a   
 A4     2b1ef07   24    GDS antennas, base  n/a       n/a        n/a       n/a       n/a     n/a      n/a         r28_release.rst
 A5     eco2      24    GDS antenna, ECO 2  n/a       n/a        n/a       n/a       n/a     n/a      n/a         r28_release.rst
 V10    eco2      24    views of ECO 2      n/a       n/a        n/a       n/a       n/a     n/a      n/a         r28_release.rst
+S42    2b1ef07   24    release, base       +0.175    0          +0.046    0         0       66,536   614,591     r28_release.rst
+S43    eco2      24    release, ECO 2      +0.175    0          +0.046    0         0       66,588   615,238     r28_release.rst
+S44    2b1ef07   24    lock, base          n/a       n/a        n/a       n/a       n/a     n/a      n/a         r28_release.rst
+S45    eco2      24    lock, ECO 2         n/a       n/a        n/a       n/a       n/a     n/a      n/a         r28_release.rst
 =====  ========  ====  ==================  ========  =========  ========  ========  ======  =======  ==========  ===========================
 
 P4 ran on an uncommitted RTL tree between commits 0d68aac and 71a3f1d. The
@@ -303,4 +307,7 @@ with ``SIGNOFF_FLAGS=--record`` on its databases, after the clone was pulled
 to commit 1eab900 (documents and the antenna check's figures only). S40 and
 S41 are the ``lock`` check alone from the project's checkout. A4 and A5 are
 ``make check-antennas`` on the base's and the second ECO's final GDS, and
-V10 the views of the second ECO's block.
+V10 the views of the second ECO's block. S42 and S43 are the release runs
+(``signoff run ... --release``) on R28's databases after the clone was
+pulled to commit c54abe0 (documents only after 1eab900), and S44 and S45
+the ``lock`` check alone for them from the project's checkout.

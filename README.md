@@ -28,7 +28,8 @@ every corner in both modes: +0.175 ns of setup at ss_100C_1v60 and
 project's own antenna check finds no piece of either GDS over the
 technology LEF's limit. Every check is listed in the [sign-off
 report](doc/signoff.rst). The hand-off views of that block are V10. The
-release runs (`--release`) of release 1.2.2 have not been run.
+release runs (`--release`) on the same databases, at commit c54abe0, end
+SIGNOFF PASS for both (S42, S43).
 
 Release 1.2.2 is release 1.2.1 with its antenna repair counted as the GDS
 is drawn. The run-time cell LEF gives the antenna diode's pin no gate area
@@ -130,7 +131,7 @@ check by its own make target, runs A4 and A5). Runs are recorded in
 | Unknown control outputs after reset | none, for every valid, ready and interrupt output, `cmt_store_ready` included | 0 in 978 core cycles (R28's make) | 0 on the copy patched by both ECOs (R28's make) | closed |
 | Hand-off views | LEF, Liberty per corner, SDC per mode | | match the second ECO's database, 832 pins, largest arc difference 3.94 ps (V10) | closed |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 have nothing to judge (lock: run from a folder without the locked copy; S40 passed it) | SIGNOFF PASS, 30 checks pass, 4 have nothing to judge (lock: S41 passed it) | closed |
-| Release run | SIGNOFF PASS | not run for release 1.2.2 (release 1.2.1: S36) | not run (release 1.2.1: S37) | open |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 have nothing to judge (lock: S44 passed it) (S42) | SIGNOFF PASS, 31 checks pass, 3 have nothing to judge (lock: S45 passed it) (S43) | closed |
 
 The required size is about 35,000 cells. The placements at 32 store entries
 held 59,038 to 64,921 cells (runs P1 to P5), so `SQ_ENTRIES` was set to 24,
@@ -200,8 +201,6 @@ are open or were not done as asked:
   inverter carries a whole entry and its subtree comes 0.2 to 0.5 ns after
   the districts beside it, and the trunk needs five upper levels to reach
   the 93 nodes over both arms ([record](runs/c5_clock_tree.rst)).
-- Release runs. `signoff run ... --release` was not run on release 1.2.2's
-  databases; S38 and S39 wrote the figures that such runs compare with.
 - Antenna diodes. The base holds 5,582 diodes (release 1.2.1: 4,053), since
   the repair now counts a diode as diffusion only and a diode adds 174 to a
   limit of 2,600 or more; jumpers served 295 nets at global route in R27.
