@@ -71,8 +71,10 @@ the project's checkout on the same commit. Both runs wrote their figures to
 ``runs/signoff.csv`` (``--record``). The release runs S42 and S43 compared
 with them (``record``, 17 of 17 items each) and ran the faults marked for
 release (``faults``, 6 of 6 each); S44 and S45 ran ``lock`` alone for them,
-from the project's checkout at commit c54abe0. For the second ECO the ``frozen`` check passed with its
-four exceptions and no other change, and ``goals`` with 3 cells added and 30 nets rerouted against the bounds of 20 and 150. Setup and
+from the project's checkout at commit c54abe0. For the second ECO the
+``frozen`` check passed with its four exceptions and no other change, and
+``goals`` with 3 cells added and 30 nets rerouted against the bounds of 20
+and 150. Setup and
 hold are met at every corner in both modes. The least setup slack is
 +0.175 ns in the base and +0.175 ns in the second ECO's block, and the
 least hold slack +0.046 ns and +0.046 ns, at ss_100C_1v60 and

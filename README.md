@@ -131,7 +131,7 @@ check by its own make target, runs A4 and A5). Runs are recorded in
 | Unknown control outputs after reset | none, for every valid, ready and interrupt output, `cmt_store_ready` included | 0 in 978 core cycles (R28's make) | 0 on the copy patched by both ECOs (R28's make) | closed |
 | Hand-off views | LEF, Liberty per corner, SDC per mode | | match the second ECO's database, 832 pins, largest arc difference 3.94 ps (V10) | closed |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 have nothing to judge (lock: run from a folder without the locked copy; S40 passed it) | SIGNOFF PASS, 30 checks pass, 4 have nothing to judge (lock: S41 passed it) | closed |
-| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 have nothing to judge (lock: S44 passed it) (S42) | SIGNOFF PASS, 31 checks pass, 3 have nothing to judge (lock: S45 passed it) (S43) | closed |
+| Release run | SIGNOFF PASS | SIGNOFF PASS (S42), 30 checks pass, 4 have nothing to judge (lock: S44 passed it) | SIGNOFF PASS (S43), 31 checks pass, 3 have nothing to judge (lock: S45 passed it) | closed |
 
 The required size is about 35,000 cells. The placements at 32 store entries
 held 59,038 to 64,921 cells (runs P1 to P5), so `SQ_ENTRIES` was set to 24,
